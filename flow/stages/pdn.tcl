@@ -87,15 +87,69 @@ proc net_boxes {net layer} {
   return $boxes
 }
 
-# fill a rectangle with TopVia2 cuts at their 1.96 um pitch, 1 um inside its edges
+# TopVia2 cuts already drawn, by 10 um bucket
+set cut_bucket [expr {10 * $um}]
+proc add_cut {x0 y0 x1 y1} {
+  global cuts cut_bucket
+  lappend cuts([expr {$x0 / $cut_bucket}],[expr {$y0 / $cut_bucket}]) [list $x0 $y0 $x1 $y1]
+}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] via_x via_y
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "TopVia2"} {
+          add_cut [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+            [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]
+        }
+      }
+    }
+  }
+}
+
+# Check a new cut against the TopVia2 spacing of 1.06 um. pdngen's own arrays lie under parts of the pad
+# connections, and a cut drawn over or beside one of them breaks TV2.a or TV2.b.
+proc cut_is_free {x0 y0 x1 y1} {
+  global cuts cut_bucket um
+  set space [expr {round(1.06 * $um)}]
+  set column [expr {$x0 / $cut_bucket}]
+  set row [expr {$y0 / $cut_bucket}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {![info exists cuts($key)]} continue
+      foreach cut $cuts($key) {
+        lassign $cut a0 b0 a1 b1
+        set gap_x [expr {max($a0 - $x1, $x0 - $a1, 0)}]
+        set gap_y [expr {max($b0 - $y1, $y0 - $b1, 0)}]
+        if {$gap_x * $gap_x + $gap_y * $gap_y < $space * $space} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# fill a rectangle with TopVia2 cuts at their 1.96 um pitch, 1 um inside its edges, leaving out every cut too
+# close to one already drawn
 proc via_array {swire x0 y0 x1 y1} {
   global top_via um
   set pitch [expr {round(1.96 * $um)}]
   set margin $um
+  set half [expr {round(0.45 * $um)}]
   set count 0
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+      set cut [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      if {![cut_is_free {*}$cut]} continue
       odb::dbSBox_create $swire $top_via $x $y STRIPE
+      add_cut {*}$cut
       incr count
     }
   }
@@ -113,6 +167,7 @@ foreach name {VDD VSS} other {VSS VDD} {
     }
   }
   set blockers [net_boxes [$block findNet $other] $top1]
+  set own [net_boxes $net $top1]
   set swire [odb::dbSWire_create $net ROUTED]
   foreach stub [net_boxes $net $top2] {
     if {[$stub getWireShapeType] ne "STRIPE" || [$stub getDY] < [$stub getDX]} continue
@@ -140,6 +195,17 @@ foreach name {VDD VSS} other {VSS VDD} {
       set y0 [$ring yMin]
       set y1 [expr {[$stub yMin] + round(2.4 * $um)}]
     }
+    # Widen the connection onto a TopMetal1 shape of its own net that it runs beside closer than the layer's
+    # 1.64 um spacing (TM1.b).
+    foreach box $own {
+      if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+      if {[$box xMin] >= $x1 && [$box xMin] - $x1 < round(1.64 * $um)} {
+        set x1 [$box xMin]
+      } elseif {[$box xMax] <= $x0 && $x0 - [$box xMax] < round(1.64 * $um)} {
+        set x0 [$box xMax]
+      }
+    }
+
     # keep 3 um from every TopMetal1 shape of the other net
     set clear 1
     set gap [expr {3 * $um}]
@@ -153,11 +219,11 @@ foreach name {VDD VSS} other {VSS VDD} {
       incr skipped
       continue
     }
-    odb::dbSBox_create $swire $top1 $x0 $y0 $x1 $y1 STRIPE
+    lappend own [odb::dbSBox_create $swire $top1 $x0 $y0 $x1 $y1 STRIPE]
     if {$side eq "south"} {
-      via_array $swire $x0 $y0 $x1 [$stub yMax]
+      via_array $swire [$stub xMin] $y0 [$stub xMax] [$stub yMax]
     } else {
-      via_array $swire $x0 [$stub yMin] $x1 $y1
+      via_array $swire [$stub xMin] [$stub yMin] [$stub xMax] $y1
     }
     via_array $swire $x0 [$ring yMin] $x1 [$ring yMax]
     incr joined
