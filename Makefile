@@ -125,13 +125,13 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 
-$(eval $(call stamp,cts,$(BUILD)/place.sha,$(LATE) flow/stages/cts.tcl flow/stages/balance.tcl,))
+$(eval $(call stamp,cts,$(BUILD)/place.sha,$(LATE) flow/stages/cts.tcl flow/stages/balance.tcl flow/stages/trunk.tcl,))
 $(eval $(call stamp,grt,$(BUILD)/cts.sha,$(LATE) flow/stages/global_route.tcl,))
 $(eval $(call stamp,shift,$(BUILD)/grt.sha,$(LATE) flow/stages/shift_hold.tcl flow/sdc/shift.sdc,))
 $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
-$(eval $(call stamp,final,$(BUILD)/route.sha,$(SETUP) flow/stages/final.tcl,))
-# The timing ECO reads the routed database and writes its own; the final database does not take it yet.
-$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.tcl,))
+# The timing ECO reads the routed database and writes its own, which the final database takes.
+$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc,))
+$(eval $(call stamp,final,$(BUILD)/eco.sha,$(SETUP) flow/stages/final.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb
 	rm -f $@
@@ -153,7 +153,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha $(BUILD)/5_2_route.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
-$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_2_route.odb
+$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_3_eco.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 

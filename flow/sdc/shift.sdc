@@ -5,6 +5,11 @@ source /opt/signoff/sdc.tcl
 # shift clock, 25 MHz on the core clock pad
 set shift_period 40.0
 create_clock -name clk -period $shift_period [get_ports clk]
+
+# The out_clk mux passes clk in shift, so out_clk is forwarded as a clock here too, and the result port is timed
+# against it as in func. Timed as data against clk, out_clk's falling edge at half the period could never meet
+# the 15.6 ns output budget.
+create_generated_clock -name out_clk -source [get_ports clk] -combinational [get_ports out_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95 -cell_delay
@@ -42,8 +47,10 @@ set_input_delay {*}$shift_clock -max 50.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$shift_clock -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$shift_clock -max 50.0 [get_ports spi_miso]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports spi_miso]
-set_output_delay {*}$shift_clock -max 15.6 [get_ports {out_clk out_valid out_data[*]}]
-set_output_delay {*}$shift_clock -min 0.0 [get_ports {out_clk out_valid out_data[*]}]
+
+# result port, against the forwarded clock
+set_output_delay -clock out_clk -max 15.6 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock out_clk -min 0.0 [get_ports {out_valid out_data[*]}]
 
 # Give the SPI port two shift periods. Its 50 ns budgets are longer than the 40 ns shift clock, and the tester
 # holds spi_cs_n and spi_mosi static and ignores spi_miso through shift and capture, which the scan shift

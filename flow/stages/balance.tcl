@@ -308,8 +308,8 @@ proc place_clock_gates {} {
 
 # Delay the core clock's leg of each clock mux, so that in the scan modes the ADC, SPI and output-port
 # registers behind it are clocked at the core registers' mean arrival. The functional leg is left alone.
-# The clk leg's arrival at the registers is the mux input's arrival plus the subtree below the mux, which the
-# functional clock also goes through.
+# The clk leg's arrival at the registers is the mux input's arrival, the leg's arc and the subtree below the
+# mux, which the functional clock also goes through.
 proc balance_clock_muxes {root_net cell tolerance} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -346,7 +346,11 @@ proc balance_clock_muxes {root_net cell tolerance} {
     set registers [lindex [clock_fanout [[$inst findITerm X] getNet]] 0]
     if {[llength $registers] == 0} continue
     set name [$inst getName]
-    set below [expr {[mean_arrival $registers] - [get_property [get_pins $name/A0] arrival_max_rise]}]
+    # Measure the subtree from the mux output, since the output-port muxes carry generated clocks of their own
+    # there, and add the clk leg's own arc.
+    set below [expr {[mean_arrival $registers] - [get_property [get_pins $name/X] arrival_max_rise]}]
+    set leg_arc [get_timing_edges -from [get_pins $name/A1] -to [get_pins $name/X]]
+    set below [expr {$below + [get_property [lindex $leg_arc 0] delay_max_rise]}]
     set arrival [expr {[get_property [get_pins $name/A1] arrival_max_rise] + $below}]
     set shortfall [expr {$target - $arrival}]
     if {$shortfall <= $tolerance} continue

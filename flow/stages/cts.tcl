@@ -108,6 +108,33 @@ while {$net ne "NULL"} {
 }
 puts "coastline: clock_trunk on [join $trunk {, }]"
 
+# Pre-route the trunk as fixed wiring at the rule's width, pin access included, which detailed routing would
+# otherwise narrow to the minimum width at every pin.
+# Where it finds no clear track, leave the trunk to the router with its rule, which scripts/check_clock.py
+# then reports as minimum-width pin access.
+source [file join [file dirname [info script]] trunk.tcl]
+if {[catch {route_clock_trunk [[$block findInst u_pad_clk] findITerm p2c]} message]} {
+  puts "coastline: the clock trunk is left to the router: $message"
+  foreach name $trunk {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial 0
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isCore]} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 # timing before repair
 estimate_parasitics -placement
 write_timing_reports $build_dir/4_1_tree

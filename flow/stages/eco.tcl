@@ -34,12 +34,61 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Repair the slews and loads of the long routed nets first, then setup and hold.
+# Upsize the clock buffers whose routed nets give a register clock pin more than 0.2 ns of slew at the slow
+# corner, which keeps it under the 150 ps limit at the typical one. repair_design leaves clock nets alone, and
+# the tree builder leaves some buffers far from the sinks that they drive.
+set clock_slew_limit 0.2
+set upsized [dict create]
+set left {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {[dict exists $upsized $name]} continue
+  if {[string match "sg13g2_buf_*" [get_property $cell ref_name]] && [get_property $cell ref_name] ne "sg13g2_buf_16"} {
+    replace_cell $cell sg13g2_buf_16
+    dict set upsized $name 1
+  } elseif {$name ni $left} {
+    lappend left $name
+  }
+}
+puts "coastline: [dict size $upsized] clock buffers upsized for slew, [llength $left] other drivers over the limit: [lrange $left 0 9]"
+
+# Repair the slews and loads of the long routed nets first, then setup and hold in the flow's constraints
+# (func with scan_en free, so that the chains' hold is repaired too).
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+write_corner_report $build_dir/5_3_eco_func.corners.rpt
+
+# Repair MBIST, whose constraints are read over the flow's, as in the global-route stage.
+read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+write_corner_report $build_dir/5_3_eco_mbist.corners.rpt
+
+# Repair hold in shift. Its constraints replace the functional clocks, so those are deleted first: the divided
+# clocks on the output-port muxes would otherwise stay on registers that shift clocks from clk.
+# The shift mode's multicycle paths on the SPI ports stay in the session after it, which only eases this
+# stage's own reports of those ports.
+proc replace_clocks {sdc} {
+  delete_generated_clock [get_clocks -filter "is_generated==1"]
+  delete_clock [all_clocks]
+  unset_case_analysis [get_ports {test_mode scan_en bist_en}]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
+write_corner_report $build_dir/5_3_eco_shift_before.corners.rpt
+repair_timing -hold -hold_margin 0.05
+write_corner_report $build_dir/5_3_eco_shift.corners.rpt
+
+# back to the flow's constraints
+replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
 detailed_placement
 
 # Take the wires off each net that touches a changed cell; the router then routes those nets again.

@@ -1,7 +1,7 @@
 # coastline final database and netlist
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_3_eco.odb
 
 global_connect
 check_supplies
