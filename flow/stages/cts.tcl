@@ -112,6 +112,9 @@ puts "coastline: clock_trunk on [join $trunk {, }]"
 # otherwise narrow to the minimum width at every pin.
 # Where it finds no clear track, leave the trunk to the router with its rule, which scripts/check_clock.py
 # then reports as minimum-width pin access.
+# Connect the supplies of the repeater and of the delay cells first, because global_connect skips the
+# trunk's cells once they are dont_touch.
+global_connect
 source [file join [file dirname [info script]] trunk.tcl]
 if {[catch {route_clock_trunk [[$block findInst u_pad_clk] findITerm p2c]} message]} {
   puts "coastline: the clock trunk is left to the router: $message"
