@@ -192,3 +192,16 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha $(BUILD)/6_final.odb
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	scripts/signoff.sh
+
+# hand-off views of the final database
+HANDOFF ?= $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	BUILD=$(BUILD) HANDOFF=$(HANDOFF) CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) ORFS=$(ORFS) PDK_ROOT=$(PDK_ROOT) \
+	  scripts/handoff.sh
+
+# pad table of the pinout, from the final database
+PINOUT_ODB ?= $(BUILD)/6_final.odb
+.PHONY: pinout
+pinout:
+	taskset -c $(CPUS) openroad -exit -no_init -python scripts/pinout.py $(PINOUT_ODB) --out doc/pinout_table.rst

@@ -105,3 +105,28 @@ North edge (I/O supply and monitor)
 Adjacent supply pads get an I/O filler between them. The two monitor pads
 sit at the east end of the north edge, beside the keep-out that holds the
 process monitor and temperature diode.
+
+Pad positions
+-------------
+
+The table below gives every pad as the layout places it, with its instance,
+cell, net and the centre of its bond pad in die coordinates, with the origin
+at the lower-left corner of the die. It is generated from the final database
+by ``make pinout`` (``scripts/pinout.py``), which reads ``6_final.odb``
+unless ``PINOUT_ODB`` names another database. The script stops without
+writing the table if the layout holds other than 60 pads, if a pad's name
+disagrees with its cell or net, or if the core supply pads are not placed as
+follows.
+
+======= ======= ======= ======= =======
+Rail    West    South   East    North
+======= ======= ======= ======= =======
+VDD     2       2       1       1
+VSS     2       2       1       1
+======= ======= ======= ======= =======
+
+``scripts/pinout.py DATABASE --self-test`` checks the database as it is and
+then with ``u_pad_vdd_n`` and ``u_pad_spi_sck`` swapped, once in place and
+once in name, and passes only if both swaps are refused.
+
+.. include:: pinout_table.rst
