@@ -193,6 +193,11 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha $(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds
 	scripts/signoff.sh
 
+# March C MBIST simulation of the final netlist
+.PHONY: mbist-sim
+mbist-sim:
+	taskset -c $(CPUS) scripts/mbist_sim.sh $(BUILD)/6_final.v
+
 # hand-off views of the final database
 HANDOFF ?= $(BUILD)/handoff
 .PHONY: handoff
