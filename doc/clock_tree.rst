@@ -125,11 +125,20 @@ ADC, SPI and output-port registers. ``A1`` hangs from the root tree, so
 without further delay those registers were clocked about 2.5 ns before the
 core's mean, which the ``clocks`` check does not allow for registers on port
 paths. ``balance_clock_muxes`` estimates the clk leg's arrival at the
-registers below each mux (the ``A1`` arrival plus the subtree that the
-functional clock also passes) and puts ``sg13g2_dlygate4sd3_1`` cells in
-front of ``A1`` until it lies within 0.3 ns of the core registers' mean. The
-functional leg ``A0`` is not touched. In run ``fp-1`` the ADC mux took 3
-cells (2.52 to 4.61 ns) and the SPI mux 4 (2.34 to 4.61 ns).
+registers below each mux (the ``A1`` arrival, the ``A1`` to ``X`` arc and
+the subtree from ``X`` that the functional clock also passes) and puts
+``sg13g2_dlygate4sd3_1`` cells in front of ``A1`` until it lies within
+0.3 ns of the core registers' mean. The functional leg ``A0`` is not
+touched.
+
+The subtree is measured from the mux output, because the output-port data
+mux carries the generated clock ``out_clk_data`` on ``X``. Measured from
+the ``A0`` arrival, as it first was, the divided clock's edge offset made
+that leg look 8.7 ns late, so it took no delay and sign-off of run ``fp-3``
+found the output-port registers 2.72 ns before the mean in ``shift``. On
+``fp-5``'s placement the corrected estimate reads 1.93 ns for that leg,
+which then takes 4 cells toward 4.47 ns, beside 3 for the ADC mux and 4 for
+the SPI mux.
 
 The tree builder gave six gated trees a root buffer with 16 branches,
 against the fanout limit of 8 that Liberty and the SDC set. Before
@@ -159,6 +168,28 @@ In run ``edge-3`` the trunk is the pad net and ``core_clk``, from the
 repeater to the root buffer. ``scripts/check_clock.py`` reads the routed
 wires of these nets and fails if any segment is narrower than twice the
 minimum width of its layer.
+
+Routed with the rule, the trunk still kept minimum-width segments where the
+detailed router reached each pin. The clock tree stage therefore draws the
+trunk itself (``route_clock_trunk`` in ``flow/stages/trunk.tcl``), once the
+tree is balanced and legalized. Each pin gets a landing of two stacked cuts
+on Metal3 (the pad's ``p2c`` pin a stub on its own Metal3), the net runs on
+a vertical Metal4 spine with Metal3 branches, and every shape and via pad
+is twice the minimum width. The search for the spine keeps twice the
+minimum spacing from the grid, obstructions, pads and macros, and from the
+other trunk net's landings, which share the repeater. The wiring is drawn
+both as fixed special wiring, which the routers keep clear of, and as a
+fixed wire with the rule, which extraction and ``check_clock.py`` read. The
+trunk's cells are then held in place (FIRM and dont_touch), after their
+supplies are connected. If no clear track is found within 11.52 um of the
+driver, the stage reports it and leaves the trunk to the router. In run
+``fp-6`` the pad net has a spine from 321.0 to 379.7 um and ``core_clk``
+one from 379.7 to 1,336.4 um, with 36 cuts in all.
+
+Special nets are ideal in the flow's parasitic estimates, so the flow's
+timing at placement and global route leaves out the trunk's wire delay,
+which is common to every register. Extraction in the ECO stage and in
+sign-off includes it.
 
 SRAM clocks
 -----------

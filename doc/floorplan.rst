@@ -279,6 +279,17 @@ in run ``fp-3`` it joined 86 connections and skipped 19. The east and west
 connections cross the rings' TopMetal1 sides on TopMetal2 and reach their
 rings as drawn.
 
+Where a connection crosses a TopMetal1 strap or a ring corner, ``pdngen``
+has already put its own TopVia2 arrays, at another pitch. The kit's deck
+found 294 TV2.a and 980 TV2.b markers in ``fp-3`` where the stage's cuts
+fell on or beside those, and 4 TM1.b markers where a connection ran 1.1 um
+from a same-net strap. The stage now leaves out every cut that would come
+closer than the 1.06 um TopVia2 spacing to a cut already drawn, and widens
+a connection onto a same-net TopMetal1 shape closer than the 1.64 um
+spacing. On ``fp-5``'s scan database the same 86 connections are joined,
+with 357 fewer cuts, no overlapping cut pair (294 before) and no pair
+closer than 1.06 um (770 before).
+
 The Metal5 straps over the logic are a grid of their own (``logic_grid`` in
 ``flow/stages/pdn.tcl``), with no rails. ``pdngen`` expects the rails of a
 grid to reach the first strap layer above them. A horizontal Metal5 strap
