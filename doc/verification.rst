@@ -104,14 +104,19 @@ with two runs in parallel.
        lane array shows fewer than six passes of 64 cycles, or on any
        overrun flag. Then writes each ``OCC[u]`` from unit 8 down, with all
        ones or all zeros, and expects it to read 0 while ``OCC[u-1]`` keeps
-       its value.
+       its value. Checks the power window (see below).
      - D1, D3, D10, throughput figure and power activity
-     - 2.5 s
+     - 3.0 s
    * - ``stream``
      - Case ``stream``: 200 frames from reset, every record against the
-       model.
-     - D1, D9, arithmetic
-     - 2.7 s
+       model. While the frames arrive, each octave-0 record gives the
+       arrival of the next one, a whole number of 480-cycle frames later,
+       and a ``FIFO_LEVEL`` read is placed with edge 24 between 8 and 19
+       core cycles ahead of it, stepping by one cycle with the record
+       number. Fails on a level above 256 words, and when fewer than 24 of
+       these reads are followed by their record at the predicted time.
+     - D1, D9, arithmetic, ``FIFO_LEVEL``
+     - 3.2 s
    * - ``registers``
      - Reset value of every register and of ten unlisted numbers. Write and
        read-back of every writable field, unused bits, read-only registers
@@ -249,75 +254,185 @@ Reads of ``FIFO_LEVEL`` while such a record waits return 0, with
 ``STATUS.FIFO_EMPTY`` set. Every record arrives, in order, and the
 specification sets no record latency, so no run fails on this.
 
+Peak power
+----------
+
+The sign-off ``power`` and ``ir`` checks take the activity of the
+``workload`` run between its two figures ``workload_start_ns`` and
+``workload_end_ns``, which ``[power]`` in ``signoff/coastline.toml`` names as
+``from_ns`` and ``to_ns``. The bench prints the first when ``RUN`` has been
+set, after the coefficients and ``PRESET`` are written, and the second at the
+handoff of the last of the case's 160 frames. The reset, the register set-up
+and the drain are therefore outside the window. In the bench run of this
+page the window is 1,681,935 to 2,345,495 ns.
+
+The case is full-scale broadband noise on three axes, with noise held over
+``2^o`` samples for every octave and one circular wave. It starts from
+``PRESET`` 6,145,844, which sets every valid count to 64 and arms every scale,
+so every lane pass is full and every smoothing window is open from the first
+frame. Octave ``o`` receives a sample in the frames with
+``c mod 2^o = 2^(o-1)``, so any 128 consecutive frames give every octave a
+sample. Each sample is filtered by one lane pass per axis for all six voices,
+and each voice's products are added to that scale's sums. The bench counts
+the samples of frames 0 to 157, whose smoothing ends before the last handoff
+(no overrun flag is set, so every unit has finished each frame before the
+next one arrives):
+
+====== ====================== ======================================
+Octave Samples in the window  Records of the run (window end frames)
+====== ====================== ======================================
+0      158                    60
+1      79                     30
+2      39                     14
+3      20                     7
+4      10                     3
+5      5                      none
+6      2                      none
+7      2 (frames 12 and 140)  1 (voice 5, frame 140)
+====== ====================== ======================================
+
+The run fails unless all of the following hold:
+
+* ``COUNT`` reads the preset plus 160 after the run, so the chip took every
+  frame and frame ``k`` carries count ``6,145,844 + k``.
+* Every octave has at least one sample in frames 0 to 157, and exactly 158
+  frames finish inside the window.
+* The delay-line words of each octave's last sample in the window (three
+  axes) read differently through the memory window after the drain than
+  before ``RUN``, and hold the ADC sample (octave 0) or the half-band output
+  that the bench computes from the parent octave's words.
+* ``FLAGS`` shows no overrun, every ``OCC`` counter is above 0 and the 115
+  records arrive in order and agree with the model.
+
+With a copy of the RTL whose decimator is never started on octave 7, every
+other check of the run passed and this one failed with ``octave 7 axis 0:
+delay-line word 271 of frame 140 reads 44748da2, expected fffffeeb``.
+
+Note that the simulated SRAMs start at zero (the bench reads 0 from each of
+those delay-line words before the run), and that octave ``o`` receives only
+about ``160 / 2^o`` samples in the run. Most taps of the 64-sample windows of
+the deep octaves are therefore zero. The model run on the case with zero-filled
+memory gives only zero products to 23 of the 48 scales (voice 5 of octave 3,
+voices 2 to 5 of octave 4 and every voice of octaves 5 to 7). Their passes and
+updates still run, with their memory reads, writes and clocks, but their
+multipliers and adders do not switch, so the workload's power is an estimate
+that is low by the datapath activity of those scales.
+
+``scripts/check_power.py`` takes the workload's ``power_mw`` from
+``report.json`` as the peak power unless ``--peak-mw`` gives a higher one.
+It multiplies every current of ``ir/NET.current.csv`` and every drop of
+``ir/NET.voltage.csv`` by 1.25 times the peak over the workload power, which
+is exact for the static solve because the grid is linear in its currents. It
+then judges the drop against 2% of 1.2 V (24 mV) and each wire and via
+against 70% of half its LEF DC limit. The sign-off ``ir`` check judges the
+unscaled drop against 1.6%, which is the same bar.
+
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants from all modules and 20 more from
-control logic, and runs every run of the bench on each. On the committed RTL
-the results are:
+control logic, and runs every run of the bench on each. The table gives the
+results of ``signoff run signoff/coastline.toml --only bench,mutants`` on the
+committed RTL with the default draw, before and after the ``FIFO_LEVEL``
+probes were added to ``stream``:
 
-======= ============ ========= ==================================
-Draw    Caught       Bar       Others
-======= ============ ========= ==================================
-all     28 of 30     85 %      2 survivors
-control 16 of 20     70 %      1 proved equivalent, 4 survivors
-======= ============ ========= ==================================
+======= =========== =========== ========= ==================================
+Draw    Before      After       Bar       Others after
+======= =========== =========== ========= ==================================
+all     28 of 30    29 of 30    85 %      1 survivor
+control 16 of 20    16 of 20    70 %      1 proved equivalent, 4 survivors
+======= =========== =========== ========= ==================================
 
-These four of the draw are caught by checks written for them:
+These five of the draw are caught by checks written for them:
 
-============================================ ==================================
-Mutant                                       Caught by
-============================================ ==================================
-CF0 collar never checks a read               ``mbist``, second pass
-SM1 collar writes on every access            ``mbist_fault`` (SM1)
-SM1 collar never checks a read               ``mbist_fault`` (SM1)
-A write to ``OCC[8]`` does not clear it      ``workload``
-============================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - Caught by
+   * - CF0 collar never checks a read
+     - ``mbist``, second pass
+   * - SM1 collar writes on every access
+     - ``mbist_fault`` (SM1)
+   * - SM1 collar never checks a read
+     - ``mbist_fault`` (SM1)
+   * - A write to ``OCC[8]`` does not clear it
+     - ``workload``
+   * - ``out_fifo.sv:81``, bit 4 of the commit pointer cleared when a record
+       is accepted
+     - ``stream``, ``FIFO_LEVEL`` probes
+
+The ``out_fifo`` mutant is wrong only in the four core cycles in which a
+record is written, and only for every second group of four records. There
+``FIFO_LEVEL`` reads 496 instead of 0. Records arrive at a fixed phase of the
+480-cycle frame, so ``stream`` predicts each octave-0 arrival from the last
+one and steps its reads across the cycles ahead of it. In the run above, 8
+of the 42 reads see the wrong level and the run fails. A build of the same
+mutated design fails ``stream`` with seeds 2 to 7 too, with 6 to 8 such
+reads each.
 
 Known survivors
 ^^^^^^^^^^^^^^^
 
-The six survivors change nothing that the specification defines at the pins,
-or change it only where no run can reach it from the pins:
+All twelve runs pass with each of the five survivors in the run above. None
+of them changes an output of the chip. Each reason rests on the RTL as it
+stands and holds for every input sequence:
 
-====================================== ==========================================
-Mutant                                 Reason
-====================================== ==========================================
-``out_fifo.sv:81``, bit 4 of the       ``FIFO_LEVEL`` and ``STATUS.FIFO_EMPTY``
-commit pointer cleared when a record   are wrong only in the four cycles in
-is accepted                            which the record is written, and the
-                                       commit then sets the pointer again. An
-                                       SPI read cannot be aimed at those cycles.
-                                       Beyond that, such a record can leave the
-                                       FIFO earlier, as with the last mutant.
-``regfile.sv:99``, SPI address and     The SPI port holds both from its request
-data taken in every cycle without a    until the next one, at least 24
-request instead of in the request      ``spi_sck`` periods later, so the same
-cycle                                  values are taken.
-``smoothing.sv:332``, count of         The count also steps in the two idle
-finished voices stepped outside the    cycles before the last element of the
-issue slots                            first, third and fifth voice of a slot.
-                                       With six voices it still ends every slot
-                                       on its sixth voice, so the sums and
-                                       records are unchanged. With any other
-                                       ``VOICES`` a slot would end on the wrong
-                                       voice.
-``frame_ctrl.sv:202``, frame cycle     Every frame start reloads the counter,
-counter without reset                  and no unit is busy between a reset and
-                                       the next frame start, so no occupancy
-                                       ever takes the old value.
-``lane.sv:85``, lane 3 product valid   Within a pass the products arrive in
-stuck at 1                             consecutive cycles, and the first pair
-                                       of every pass restarts both
-                                       accumulators, so what the lane adds in
-                                       idle cycles never reaches a result.
-``out_port.sv:114``, idle flag of the  The flag only enables the clock of the
-output port stuck at 0                 output FIFO. With that clock always on,
-                                       a waiting record leaves at once instead
-                                       of after the next record or a halt (see
-                                       the results above). Both timings meet
-                                       the specification.
-====================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``regfile.sv:99``, ``access_write`` taken in every cycle
+       without a request instead of in the request cycle
+     - ``access_write`` is read only in cycles with ``access`` high,
+       and the macros take ``win_req.write`` only with a valid
+       request. In the access cycle the mutant holds ``spi_req_write``
+       as it stood one core cycle before the request cycle, at the
+       edge that raised ``request``. The SPI port changes it only on
+       the ``spi_sck`` edge that flips the request toggle, which the
+       first synchronizer flop has taken before that edge, and the
+       next change needs another transfer at least 24 ``spi_sck``
+       periods later. Both take the same value.
+   * - ``smoothing.sv:332``, count of finished voices stepped whenever
+       the last element is pending, not only on issue
+     - Elements issue in phases 0 and 1 of a four-cycle phase that
+       restarts with each job, so a voice that starts in phase 0 (the
+       first, third and fifth of a slot) waits two cycles with element
+       8 pending, whatever the data. The count, which returns to 0
+       after ``VOICES`` - 1, then reads 2, 3, 0, 1, 4 and 5 at the last
+       elements of the six voices. It is read only there and in
+       ``slot_done``, and reaches 5 at the sixth voice alone, as
+       without the mutant. With another ``VOICES`` a slot would end on
+       the wrong voice.
+   * - ``frame_ctrl.sv:202``, frame cycle counter without reset
+     - ``frame_elapsed`` is read only while the scheduler, a
+       delay-line port or the decimator is busy. These are cleared by the
+       same datapath reset and become busy at the earliest in the
+       cycle after a frame start, which loads the counter with 1, so
+       no occupancy takes a value left from before a reset.
+   * - ``lane.sv:85``, lane 3 product valid stuck at 1
+     - ``closing`` is unchanged, because ``product_last`` is high only
+       with a valid product. The accumulators also rotate in idle
+       cycles. The scheduler reads each pass as 64 consecutive taps in
+       fixed slots, so within a pass the products come in consecutive
+       cycles as before, and both products of the first pair carry
+       ``product_first`` and restart both accumulators. What the idle
+       cycles added never reaches a result.
+   * - ``out_port.sv:114``, idle flag of the output port stuck at 0
+     - The flag only enables the output FIFO's clock, through
+       ``gate_fifo``. When every other term of that enable is low, no
+       record is offered or being written, the FIFO is empty, so its
+       fetch pointer equals the commit pointer and no word is in
+       flight, and the OF port has no window request, because the
+       register file issues one only while halted. Every register of
+       the FIFO and of its port then keeps its value, so the extra
+       clock edges change nothing. The ``out_valid`` rise times of
+       ``stream``, ``workload``, ``dense``, ``halt``, ``resets`` and
+       ``registers`` were compared with and without this mutant on the
+       sign-off's mutated build and are identical.
 
 Interpretation of the specification
 -----------------------------------
@@ -362,6 +477,48 @@ clock gate's test enable tied low) each failed on the chains they broke
 takes ``bist_en`` while ``rst_n`` is low and has no reset of its own, so its
 reset value is not compared.
 
+MBIST simulation of the final netlist
+-------------------------------------
+
+``scripts/mbist_sim.sh`` (``make mbist-sim``) runs March C through the BIST
+ports of all nine macros on a gate-level netlist, by default
+``build/coastline/6_final.v``, with ``clk`` at 8.68 ns. The bench in
+``tests/mbist`` enters MBIST through ``rst_n`` with ``bist_en`` high, waits
+for done on ``scan_out[0]``, takes fail from ``scan_out[1]`` and reads
+``STATUS``, ``MBIST_STAT``, ``MBIST_SYN0`` and ``MBIST_SYN1`` over SPI. The
+fault-free run must report done, no fail, ``MBIST_STAT`` 1 and zero
+syndromes. Four more runs each plant one stuck cell through the macro
+models' ``+stuck`` and ``+stuck_turn``, one in a macro of each size, and
+must report that macro, word, March element and bit, with fail high:
+
+========= ====================== ===== ==== ==== ======= ============== =========================
+Run       Macro                  Word  Bit  At   Element ``MBIST_STAT`` Syndrome
+========= ====================== ===== ==== ==== ======= ============== =========================
+``clean`` none                   —     —    —    —       ``00000001``   0
+``dl2``   DL2 (512x32, macro 2)  300   21   0    2       ``00014b0b``   ``SYN0`` ``00200000``
+``cf1``   CF1 (64x64, macro 5)   50    40   1    1       ``00008c97``   ``SYN1`` ``00000100``
+``sm0``   SM0 (256x64, macro 6)  129   63   0    2       ``0001205b``   ``SYN1`` ``80000000``
+``of``    OF (256x32, macro 8)   255   0    1    1       ``0000bfe3``   ``SYN0`` ``00000001``
+========= ====================== ===== ==== ==== ======= ============== =========================
+
+The simulation is zero-delay. The cells are the models that Yosys writes
+from the kit's Liberty, as in the scan shift simulation, and no SDF is read,
+so it checks the function of the BIST paths, the collars and the controller
+but no timing. At-speed timing of MBIST is left to the ``mbist`` mode of
+sign-off. Every flop and SRAM word starts at 0, the reset state of the
+netlist's flops, because the cell models clear a flop only on a falling edge
+of its reset. ``tests/mbist/README.rst`` describes the bench and the
+verdicts.
+
+On the synthesized and the final netlist of flow run fp-5 (``1_synth.v``
+and ``6_final.v``) all five runs passed, each with done after 32,549 core
+cycles and about 1 s of simulation after a build of 229 s and 279 s.
+``--self-test`` judges the ``of`` run against the clean result and the clean
+run against ``cf1``, and simulates a copy of the netlist with bit 63 of
+SM1's ``A_BIST_DIN`` tied low. On both netlists each of the three fails as
+it must, and the broken copy is reported as macro 7, word 0, element 2,
+bit 63.
+
 Own checks
 ----------
 
@@ -373,8 +530,10 @@ Script                          Checks                                       Bad
 ``scripts/check_floorplan.py``  outline, utilization, keep-out, pad sides,    ``runs/ci-flow.rst``
                                 macros, scan, routing layers
 ``scripts/check_clock.py``      trunk width of routed wires, clock arrivals   ``tests/cases/own_checks`` (trunk cases)
-``scripts/check_power.py``      IR drop and supply EM at 1.25x peak           ``tests/cases/own_checks`` (power cases)
+``scripts/check_power.py``      IR drop, EM per layer, ring and pads at       ``tests/cases/own_checks`` (power cases)
+                                1.25x peak, drop maps and pictures
 ``scripts/scan_shift.sh``       chains, shift simulation                      ``--self-test``
+``scripts/mbist_sim.sh``        March C diagnosis on the netlist              ``--self-test``
 ``scripts/reset_sim.sh``        no unknown output after reset (Icarus)        ``tests/reset_sim/README.rst``
 =============================== ============================================ ==========================================
 

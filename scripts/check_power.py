@@ -39,8 +39,8 @@ class CannotCheck(Exception):
     pass
 
 
-Segment = namedtuple("Segment", "ratio layer middle amperes allowed size part")
-Network = namedtuple("Network", "segments wires vias skipped farthest ring pads covered")
+Segment = namedtuple("Segment", "ratio layer middle amperes allowed size part span")
+Network = namedtuple("Network", "segments wires vias skipped farthest ring pads covered used landings")
 
 
 def number(text, where):
@@ -56,8 +56,11 @@ def number(text, where):
 def read_table(path, header):
     if not path.is_file():
         raise CannotCheck(f"{path} is missing")
-    with open(path, newline="") as stream:
-        rows = list(csv.reader(stream))
+    try:
+        with open(path, newline="") as stream:
+            rows = list(csv.reader(stream))
+    except (csv.Error, UnicodeDecodeError) as error:
+        raise CannotCheck(f"{path}: {error}")
     if not rows or [name.strip() for name in rows[0]] != header:
         raise CannotCheck(f"{path}: header is not {','.join(header)}")
     body = [row for row in rows[1:] if row]
@@ -128,6 +131,8 @@ class Shapes:
         self.plain = []
         self.via_boxes = []
         self.bond_pads = {}
+        self.used = defaultdict(int)
+        self.landings = set()
 
     def add(self, table, layer, entry):
         box = entry[0]
@@ -180,6 +185,7 @@ def collect_shapes(block, net):
                     shapes.ring.append((box.getTechLayer().getName(), rect))
                 else:
                     shapes.plain.append((box.getTechLayer().getName(), rect))
+                shapes.used[box.getTechLayer().getName()] += 1
                 wires += 1
                 continue
             via = box.getBlockVia() or box.getTechVia()
@@ -193,11 +199,13 @@ def collect_shapes(block, net):
                     cuts.append(layer.getName())
                 else:
                     shapes.add(shapes.wires, layer.getName(), (rect,))
+                    shapes.landings.add(layer.getName())
             if not cuts:
                 raise CannotCheck(f"a via of {net.getName()} at {origin} has no cut")
             rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
             shapes.add(shapes.vias, cuts[0], (rect, len(cuts)))
             shapes.via_boxes.append(rect)
+            shapes.used[cuts[0]] += 1
             vias += 1
 
     # Add block pins and the supply pins of macros and pads, since the solver
@@ -307,16 +315,163 @@ def find_via(shapes, cut_layer, first, second):
 
 
 def check_drop(folder, net, ground, supply, scale):
+    """The worst drop, scaled and at the workload, its row, and every pin as (x um, y um, scaled drop)."""
     path = folder / "ir" / f"{net}.voltage.csv"
     rows = read_table(path, VOLTAGE_HEADER)
     worst = None
+    points = []
     for line, row in enumerate(rows, 2):
-        volts = number(row[5], f"{path}:{line}")
+        where = f"{path}:{line}"
+        volts = number(row[5], where)
         drop = volts if ground else supply - volts
+        points.append((number(row[3], where), number(row[4], where), drop * scale))
         if worst is None or drop > worst[0]:
             worst = (drop, row)
     drop, row = worst
-    return drop, drop * scale, row, len(rows)
+    return drop, drop * scale, row, points
+
+
+def drop_map(points, die, tiles):
+    """Worst drop of each tile of the die, rows from south to north, None where the table has no pin."""
+    width = (die[2] - die[0]) / tiles
+    height = (die[3] - die[1]) / tiles
+    worst = [[None] * tiles for _ in range(tiles)]
+    for x, y, drop in points:
+        column = min(max(int((x - die[0]) // width), 0), tiles - 1)
+        row = min(max(int((y - die[1]) // height), 0), tiles - 1)
+        if worst[row][column] is None or drop > worst[row][column]:
+            worst[row][column] = drop
+    return worst, width, height
+
+
+def layer_lines(name, network, layers):
+    """One line per supply layer of the net: its worst current density anywhere and the grid's worst on it.
+
+    Each line is (passes, text), with passes None for a layer that only lands vias and carries no row."""
+    lines = []
+    for layer in layers:
+        kind = "wire" if layer["type"] == "ROUTING" else "via"
+        unit = "mA/um" if kind == "wire" else "mA/cut"
+        on_layer = [segment for segment in network.segments if segment.layer == layer["name"]]
+        used = network.used.get(layer["name"], 0)
+        if not on_layer and not used:
+            if layer["name"] in network.landings:
+                lines.append((None, f"{name} {layer['name']:<10} via landings only, no wire of its own"))
+            continue
+        if not on_layer:
+            lines.append((False, f"{name} {layer['name']:<10} the current table holds no row on its {used} "
+                                 f"{kind}s"))
+            continue
+        top = max(on_layer, key=lambda segment: segment.ratio)
+        grid = [segment for segment in on_layer if segment.part == "grid"]
+        if grid:
+            best = max(grid, key=lambda segment: segment.ratio)
+            beside = f"grid {best.amperes / best.span * 1e3:8.4f} ratio {best.ratio:5.3f}"
+        else:
+            beside = "grid: no segment"
+        lines.append((top.ratio < 1.0,
+                      f"{name} {layer['name']:<10} {kind:<4} {top.amperes / top.span * 1e3:8.4f} {unit:<6} "
+                      f"limit {top.allowed / top.span * 1e3:8.4f} ratio {top.ratio:5.3f} at "
+                      f"({top.middle[0]:.2f}, {top.middle[1]:.2f}) {top.part}; {beside}"))
+    return lines
+
+
+# colour ramp of the drop pictures, from no drop to the rail's worst
+RAMP = [(0.0, (0x20, 0x30, 0xa0)), (0.35, (0x20, 0xb0, 0xd0)), (0.6, (0x40, 0xc0, 0x40)),
+        (0.8, (0xe8, 0xd0, 0x20)), (1.0, (0xd0, 0x20, 0x20))]
+LEVELS = 16
+
+
+def ramp(fraction):
+    for (low, first), (high, second) in zip(RAMP, RAMP[1:]):
+        if fraction <= high:
+            share = (fraction - low) / (high - low)
+            red, green, blue = (round(a + (b - a) * share) for a, b in zip(first, second))
+            return red << 16 | green << 8 | blue
+    return ramp(1.0)
+
+
+def draw_drop(path, name, points, die, macros, pads, ring, limit_mv, label, bins=120):
+    """A PNG of the rail's worst drop per bin, with the die, the core ring, the macros and the rail's pads (um)."""
+    try:
+        import klayout.db as kdb
+        import klayout.lay as klay
+    except ImportError as error:
+        raise CannotCheck(f"the klayout module is needed for pictures: {error}")
+
+    # worst drop of each bin and its colour level
+    worst, width, height = drop_map(points, die, bins)
+    top = max(drop for _, _, drop in points)
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("DROP")
+    level_layers = [layout.layer(index + 1, 0) for index in range(LEVELS)]
+    for row, values in enumerate(worst):
+        for column, drop in enumerate(values):
+            if drop is None:
+                continue
+            level = min(int(max(drop, 0.0) / top * LEVELS), LEVELS - 1) if top > 0 else 0
+            x = die[0] + column * width
+            y = die[1] + row * height
+            cell.shapes(level_layers[level]).insert(kdb.DBox(x, y, x + width, y + height))
+
+    # outlines, pads and text
+    span = die[2] - die[0]
+    outline = layout.layer(100, 0)
+    frame = layout.layer(101, 0)
+    solid = layout.layer(102, 0)
+    cell.shapes(outline).insert(kdb.DBox(*die))
+    cell.shapes(outline).insert(kdb.DBox(*ring))
+    for box in macros:
+        cell.shapes(frame).insert(kdb.DBox(*box))
+    for box in pads:
+        cell.shapes(solid).insert(kdb.DBox(*box))
+    font = kdb.TextGenerator.default_generator()
+    size = span / 45 / font.dheight()
+
+    def write(text, x, y, scale=1.0):
+        cell.shapes(solid).insert(font.text(text, layout.dbu, size * scale).moved(round(x / layout.dbu),
+                                                                                  round(y / layout.dbu)))
+
+    line = span / 30
+    write(f"{name} static drop at 1.25 x peak power", die[0], die[3] + 2.4 * line)
+    write(label, die[0], die[3] + 1.0 * line, 0.7)
+
+    # colour bar under the die
+    bar = die[1] - 2.2 * line
+    step = span * 0.6 / LEVELS
+    for index in range(LEVELS):
+        cell.shapes(level_layers[index]).insert(kdb.DBox(die[0] + index * step, bar, die[0] + (index + 1) * step,
+                                                         bar + line * 0.8))
+    write("0", die[0], bar - 1.2 * line, 0.7)
+    write(f"{top * 1e3:.2f}", die[0] + span * 0.6 - 2 * line, bar - 1.2 * line, 0.7)
+    write("drop in millivolts", die[0] + span * 0.2, bar - 1.2 * line, 0.7)
+    write(f"limit {limit_mv:.1f}", die[0] + span * 0.65, bar, 0.7)
+
+    # render
+    view = klay.LayoutView()
+    view.show_layout(layout, False)
+    view.clear_layers()
+    styles = [(f"{index + 1}/0", ramp((index + 0.5) / LEVELS), 0, 1) for index in range(LEVELS)]
+    styles += [("100/0", 0x000000, 1, 3), ("101/0", 0x606060, 1, 2), ("102/0", 0x303030, 0, 1)]
+    for source, colour, pattern, line_width in styles:
+        node = klay.LayerPropertiesNode()
+        node.source = f"{source}@1"
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = pattern
+        node.width = line_width
+        view.insert_layer(view.end_layers(), node)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    margin = span * 0.04
+    window = kdb.DBox(die[0] - margin, bar - 2 * line, die[2] + margin, die[3] + 4 * line)
+    pixels = 1000
+    view.save_image_with_options(str(path), pixels, round(pixels * window.height() / window.width()), 0, 1, 0,
+                                 window, False)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise CannotCheck(f"{path} was not written")
 
 
 class Ring:
@@ -456,7 +611,7 @@ def check_em(folder, net, layout_net, units, layers, scale):
             else:
                 part = "grid"
             segments.append(Segment(amperes / allowed, layer, (middle[0] / units, middle[1] / units), amperes,
-                                    allowed, f"{width / units:g} um", part))
+                                    allowed, f"{width / units:g} um", part, width / units))
             continue
         low, high = sorted(order.index(node[0]) for node in nodes)
         if high - low != 2 or limits[order[low + 1]]["type"] != "CUT":
@@ -488,13 +643,14 @@ def check_em(folder, net, layout_net, units, layers, scale):
         else:
             part = "grid"
         segments.append(Segment(amperes / allowed, cut_layer, (middle[0] / units, middle[1] / units), amperes,
-                                allowed, f"{cuts} cuts", part))
+                                allowed, f"{cuts} cuts", part, cuts))
 
     wires = sum(1 for segment in segments if limits[segment.layer]["type"] == "ROUTING")
     if not segments:
         raise CannotCheck(f"{path}: no wire or via segment")
     segments.sort(key=lambda segment: segment.ratio, reverse=True)
-    return Network(segments, wires, len(segments) - wires, skipped, farthest, ring, pads, covered)
+    return Network(segments, wires, len(segments) - wires, skipped, farthest, ring, pads, covered,
+                   dict(shapes.used), shapes.landings)
 
 
 def worst_by_layer(segments, order):
@@ -518,6 +674,11 @@ def main():
     parser.add_argument("--peak-mw", type=float, help="peak power, in place of the workload's power_mw")
     parser.add_argument("--worst", type=int, default=10)
     parser.add_argument("--report", type=Path, help="also write the report to this file")
+    parser.add_argument("--pictures", type=Path, help="write a drop picture of each rail (drop-NET.png) here")
+    parser.add_argument("--label", help="second title line of the pictures, such as the run and database")
+    parser.add_argument("--pads-per-rail", type=int, default=6,
+                        help="core supply pads of each rail in the pinout (doc/pinout.rst)")
+    parser.add_argument("--tiles", type=int, default=8, help="columns and rows of the printed drop map")
     arguments = parser.parse_args()
 
     lines = []
@@ -549,7 +710,7 @@ def main():
             raise CannotCheck(f"{path}: power_mw is {workload_mw}")
         say("coastline: supply check at 1.25 x peak power")
         length = figures.get("workload_ns")
-        length_text = f" over {float(length):.0f} ns" if length is not None else ""
+        length_text = f" over {number(length, f'{path}: workload_ns'):.0f} ns" if length is not None else ""
         say(f"  workload power {workload_mw:.2f} mW{length_text} (report.json power_mw)")
         if arguments.peak_mw is not None:
             peak_mw = arguments.peak_mw
@@ -558,8 +719,9 @@ def main():
             peak_mw = workload_mw
             say("  peak power is the workload's power: the testbench run 'workload' drives broadband")
             say("  full-rate input with every scale's smoothing window active, which is the peak case of")
-            say("  the targets. Note that power_mw averages the whole run unless [power] from_ns and")
-            say("  to_ns set a window, so the run's reset and register phases lower it.")
+            say("  the targets. It is an estimate, because the deep octaves' windows hold mostly the")
+            say("  simulated memories' zeros (doc/verification.rst, Peak power). Note that power_mw")
+            say("  averages the whole run unless [power] from_ns and to_ns set a window.")
         if peak_mw < workload_mw:
             raise CannotCheck(f"peak power {peak_mw} mW is below the workload's {workload_mw} mW")
         scale = PEAK_SCALE * peak_mw / workload_mw
@@ -578,36 +740,55 @@ def main():
             nets[name] = net
 
         # supply against sign-off's own drop figures
-        if figures.get("ir_drop_mv") and figures.get("ir_drop_pct"):
-            implied = float(figures["ir_drop_mv"]) / float(figures["ir_drop_pct"]) / 10
+        for figure in ("ir_drop_mv", "ir_drop_pct"):
+            if figure not in figures:
+                raise CannotCheck(f"{path} has no figure {figure}")
+        signoff_mv = number(figures["ir_drop_mv"], f"{path}: ir_drop_mv")
+        signoff_pct = number(figures["ir_drop_pct"], f"{path}: ir_drop_pct")
+        if signoff_mv > 0 and signoff_pct > 0:
+            implied = signoff_mv / signoff_pct / 10
             if abs(implied - arguments.supply) > 0.02 * arguments.supply:
                 raise CannotCheck(f"the supply is given as {arguments.supply:g} V, but sign-off's drop figures "
                                   f"imply {implied:.3f} V")
+        area = block.getDieArea()
+        die = tuple(value / units for value in (area.xMin(), area.yMin(), area.xMax(), area.yMax()))
 
         # IR drop
         limit_mv = DROP_LIMIT_PCT / 100 * arguments.supply * 1e3
         say(f"coastline: static IR drop, limit {DROP_LIMIT_PCT:g}% of {arguments.supply:g} V ({limit_mv:.1f} mV)")
         worst_mv = 0.0
+        drops = {}
         for name, net in nets.items():
-            drop, scaled, row, count = check_drop(arguments.folder, name, net.getSigType() == "GROUND",
-                                                  arguments.supply, scale)
+            drop, scaled, row, points = check_drop(arguments.folder, name, net.getSigType() == "GROUND",
+                                                   arguments.supply, scale)
+            drops[name] = points
             worst_mv = max(worst_mv, drop * 1e3)
             judge(scaled * 1e3 < limit_mv,
                   f"{name} worst drop {scaled * 1e3:.2f} mV ({100 * scaled / arguments.supply:.2f}%), "
                   f"{drop * 1e3:.2f} mV at the workload, at {row[0]}/{row[1]} ({row[3]}, {row[4]}) "
-                  f"of {count} pins")
+                  f"of {len(points)} pins")
         # Stop on tables from another run, whose worst drop would fall short of sign-off's figure.
-        if "ir_drop_mv" in figures:
-            say(f"  sign-off's own figure ir_drop_mv {float(figures['ir_drop_mv']):.2f} mV "
-                f"against {worst_mv:.2f} mV read here")
-            if worst_mv < 0.99 * float(figures["ir_drop_mv"]):
-                raise CannotCheck("the voltage tables do not hold sign-off's worst drop")
+        say(f"  sign-off's own figure ir_drop_mv {signoff_mv:.2f} mV against {worst_mv:.2f} mV read here")
+        if worst_mv < 0.99 * signoff_mv:
+            raise CannotCheck("the voltage tables do not hold sign-off's worst drop")
+
+        # drop maps
+        for name, points in drops.items():
+            tiles, width, height = drop_map(points, die, arguments.tiles)
+            say(f"coastline: {name} static drop map, worst mV at 1.25 x peak in each {width:.0f} x {height:.0f} um "
+                f"tile, north at the top ('-' holds no pin)")
+            say("  y \\ x um" + "".join(f"{die[0] + column * width:>8.0f}" for column in range(arguments.tiles)))
+            for row in reversed(range(arguments.tiles)):
+                say(f"  {die[1] + row * height:>6.0f}  " +
+                    "".join("       -" if value is None else f"{value * 1e3:8.2f}" for value in tiles[row]))
 
         # EM
         say(f"coastline: supply EM, limit {EM_MARGIN:g} x {EM_DERATE:g} x DCCURRENTDENSITY of {arguments.lef.name}")
         say("  wires in mA per um of width, vias in mA per cut, currents in mA at 1.25 x peak")
+        networks = {}
         for name, net in nets.items():
             network = check_em(arguments.folder, name, net, units, layers, scale)
+            networks[name] = network
             segments = network.segments
             say(f"coastline: {name}, {network.wires} wire segments and {network.vias} vias "
                 f"({network.skipped} connections on cell pins left out)")
@@ -651,6 +832,15 @@ def main():
                     joint = f"{len(pad.strips)} wires ending {pad.short / units:.2f} um short of the ring"
                 say(f"  {pad.name:<14} {pad.side:<6} {entry}  {joint}")
 
+            # worst current density of every supply layer, beside the grid's own worst
+            say(f"coastline: {name}, worst current density of each supply metal and via layer against its limit, "
+                f"with the grid's worst beside it")
+            for passes, text in layer_lines(name, network, layers):
+                if passes is None:
+                    say("  note  " + text)
+                else:
+                    judge(passes, text)
+
             # ring: every side and some via in the current table, all under their limits
             for index, (layer, box) in enumerate(ring.sides):
                 if ("side", index) not in network.covered:
@@ -669,6 +859,9 @@ def main():
                       f"worst via {top_via.ratio:.3f} ({top_via.layer})")
 
             # each supply pad: its own wires reach the ring, the current table covers them, all under their limits
+            judge(len(pads) == arguments.pads_per_rail,
+                  f"{name}: {len(pads)} core supply pads ({SUPPLY_PADS[name]}) in the layout, "
+                  f"{arguments.pads_per_rail} in the pinout")
             for pad in pads:
                 label = f"{pad.name} ({name}, {pad.side})"
                 if not pad.strips:
@@ -684,11 +877,37 @@ def main():
                     judge(False, f"{label}: the current table holds no row on its vias on the ring")
                     continue
                 top = max(worst[pad.name], key=lambda segment: segment.ratio)
-                judge(top.ratio < 1.0, f"{label}: worst ratio {top.ratio:.3f} ({top.layer})")
+                kinds = []
+                for kind, wanted in (("wire", "ROUTING"), ("via", "CUT")):
+                    own = [segment for segment in worst[pad.name] if layer_type[segment.layer] == wanted]
+                    if own:
+                        best = max(own, key=lambda segment: segment.ratio)
+                        kinds.append(f"{kind} {best.ratio:.3f} ({best.layer}, {best.amperes * 1e3:.3f} mA)")
+                judge(top.ratio < 1.0, f"{label}: worst ratio {top.ratio:.3f} ({top.layer}); " + ", ".join(kinds))
 
             over = [segment for segment in segments if segment.ratio >= 1.0]
             judge(not over, f"{name}: {len(over)} of {len(segments)} segments over their limit, "
                             f"worst ratio {segments[0].ratio:.3f}")
+
+        # drop pictures
+        if arguments.pictures is not None:
+            try:
+                arguments.pictures.mkdir(parents=True, exist_ok=True)
+            except OSError as error:
+                raise CannotCheck(f"cannot write pictures to {arguments.pictures}: {error}")
+            macros = []
+            for inst in block.getInsts():
+                if inst.getMaster().isBlock():
+                    box = inst.getBBox()
+                    macros.append(tuple(value / units for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            for name, points in drops.items():
+                network = networks[name]
+                picture = arguments.pictures / f"drop-{name.lower()}.png"
+                draw_drop(picture, name, points, die, macros,
+                          [tuple(value / units for value in pad.box) for pad in network.pads],
+                          tuple(value / units for value in network.ring.outer), limit_mv,
+                          arguments.label or str(arguments.folder))
+                say(f"coastline: wrote {picture}")
     except CannotCheck as error:
         say(f"coastline: supply check cannot run: {error}")
         failures.append(str(error))

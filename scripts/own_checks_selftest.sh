@@ -27,24 +27,54 @@ run_case() {
 
 echo "coastline: check_power.py on $CASES"
 GRID=$CASES/power_grid.def
-run_case pass "supply check passed" power_pass scripts/check_power.py $CASES/power_pass --layout $GRID
-run_case fail "FAIL  VDD: 1 of 15 segments over" power_wire_em scripts/check_power.py $CASES/power_wire_em --layout $GRID
-run_case fail "FAIL  VDD: 1 of 15 segments over" power_via_em scripts/check_power.py $CASES/power_via_em --layout $GRID
-run_case fail "FAIL  VDD worst drop 25.00 mV" power_drop scripts/check_power.py $CASES/power_drop --layout $GRID
-run_case fail "VSS.current.csv is missing" power_missing scripts/check_power.py $CASES/power_missing --layout $GRID
-run_case fail "VDD.current.csv has no rows" power_empty scripts/check_power.py $CASES/power_empty --layout $GRID
-run_case fail "Metal9 is no routing layer" power_layer scripts/check_power.py $CASES/power_layer --layout $GRID
-run_case fail "no Metal5 shape of VDD" power_off_grid scripts/check_power.py $CASES/power_off_grid --layout $GRID
-run_case fail "has no figure power_mw" power_no_power scripts/check_power.py $CASES/power_no_power --layout $GRID
-run_case fail "do not hold sign-off's worst drop" power_stale scripts/check_power.py $CASES/power_stale --layout $GRID
+
+# Run the power check with the cases' one supply pad per rail.
+power() {
+  scripts/check_power.py --pads-per-rail 1 "$@"
+}
+
+run_case pass "supply check passed" power_pass power $CASES/power_pass --layout $GRID
+run_case fail "FAIL  VDD: 1 of 15 segments over" power_wire_em power $CASES/power_wire_em --layout $GRID
+run_case fail "FAIL  VDD Metal5 .* ratio 1.055" power_wire_em_layer power $CASES/power_wire_em --layout $GRID
+run_case fail "FAIL  VDD: 1 of 15 segments over" power_via_em power $CASES/power_via_em --layout $GRID
+run_case fail "FAIL  VDD TopVia1 .* ratio 1.084" power_via_em_layer power $CASES/power_via_em --layout $GRID
+run_case fail "FAIL  VDD worst drop 25.00 mV" power_drop power $CASES/power_drop --layout $GRID
+run_case fail "VSS.current.csv is missing" power_missing power $CASES/power_missing --layout $GRID
+run_case fail "VDD.voltage.csv is missing" power_no_voltage power $CASES/power_no_voltage --layout $GRID
+run_case fail "'1.19x' is not a number" power_unparsable power $CASES/power_unparsable --layout $GRID
+run_case fail "VDD.current.csv has no rows" power_empty power $CASES/power_empty --layout $GRID
+run_case fail "Metal9 is no routing layer" power_layer power $CASES/power_layer --layout $GRID
+run_case fail "no Metal5 shape of VDD" power_off_grid power $CASES/power_off_grid --layout $GRID
+run_case fail "has no figure power_mw" power_no_power power $CASES/power_no_power --layout $GRID
+run_case fail "has no figure ir_drop_mv" power_no_drop power $CASES/power_no_drop --layout $GRID
+run_case fail "report.json: Expecting" power_cut_report power $CASES/power_cut_report --layout $GRID
+run_case fail "do not hold sign-off's worst drop" power_stale power $CASES/power_stale --layout $GRID
 run_case fail "FAIL  VDD ring: worst wire 1.116 (TopMetal2)" power_ring_em \
-  scripts/check_power.py $CASES/power_ring_em --layout $GRID
+  power $CASES/power_ring_em --layout $GRID
 run_case fail "FAIL  VDD ring: the current table holds no segment on its TopMetal1 side" power_ring_uncovered \
-  scripts/check_power.py $CASES/power_ring_uncovered --layout $GRID
+  power $CASES/power_ring_uncovered --layout $GRID
+run_case fail "FAIL  VDD TopVia1 .* no row on its 1 vias" power_via_uncovered \
+  power $CASES/power_via_uncovered --layout $GRID
 run_case fail "FAIL  u_pad_vss (VSS, south): the current table holds no segment" power_pad_uncovered \
-  scripts/check_power.py $CASES/power_pad_uncovered --layout $GRID
+  power $CASES/power_pad_uncovered --layout $GRID
 run_case fail "FAIL  u_pad_vdd (VDD, south): its VDD wires end 2.00 um short" power_pad_open \
-  scripts/check_power.py $CASES/power_pass --layout $CASES/power_grid_open.def
+  power $CASES/power_pass --layout $CASES/power_grid_open.def
+run_case fail "FAIL  VDD: 1 core supply pads (sg13g2_IOPadVdd) in the layout, 6 in the pinout" power_pad_count \
+  scripts/check_power.py $CASES/power_pass --layout $GRID
+
+# Draw both drop pictures, and fail where the folder cannot be made.
+run_case pass "wrote $LOG_DIR/pictures/drop-vss.png" power_pictures \
+  power $CASES/power_pass --layout $GRID --pictures "$LOG_DIR/pictures" --label "case power_pass"
+for rail in vdd vss; do
+  if [ "$(head -c 4 "$LOG_DIR/pictures/drop-$rail.png" 2>/dev/null | od -An -c | tr -d ' ')" = "211PNG" ]; then
+    echo "  ok    power_pictures wrote a PNG of $rail"
+  else
+    echo "  FAIL  power_pictures wrote no PNG of $rail"
+    misses=$((misses + 1))
+  fi
+done
+run_case fail "cannot write pictures to $GRID" power_pictures_blocked \
+  power $CASES/power_pass --layout $GRID --pictures "$GRID"
 
 echo "coastline: check_clock.py on $CASES"
 run_case pass "clock check passed" trunk_wide scripts/check_clock.py --trunk-only $CASES/trunk_wide.def

@@ -412,6 +412,79 @@ module coastline_tb;
       fail($sformatf("%s: FLAGS %h shows an overrun", what, flags));
   endtask
 
+  // Start of the latest record on the port
+  realtime record_start = 0.0;
+
+  always @(posedge out_valid)
+    record_start = $realtime;
+
+  // Next sample count at which an octave-0 record closes
+  function automatic logic [23:0] next_octave0_count(input logic [23:0] count);
+    logic [23:0] next;
+    next = count + 24'd1;
+    while (next[0] || int'(next[3:1]) >= VOICES)
+      next++;
+    return next;
+  endfunction
+
+  // Read FIFO_LEVEL just before octave-0 records arrive
+  int level_probes = 0;
+  int level_aimed = 0;
+
+  task automatic probe_fifo_level();
+    int seen;
+    int number;
+    int lead;
+    bit probed;
+    logic [23:0] count;
+    logic [23:0] expected_count;
+    realtime arrival;
+    logic [31:0] level;
+
+    seen = record_count;
+    probed = 0;
+    expected_count = '0;
+    arrival = 0.0;
+    forever begin
+      wait (record_count != seen);
+      seen = record_count;
+      if (record[127:125] != 3'd0)
+        continue;
+      count = record[119:96];
+      if (probed && count == expected_count && record_start > arrival - 1.0 && record_start < arrival + 1.0)
+        level_aimed++;
+      probed = 0;
+
+      // A frame is exactly 480 core cycles, so the next octave-0 record arrives a whole
+      // number of frames after this one. Place edge 24 of the read 8 to 19 cycles ahead
+      // of it, stepping with the record number, and keep clear of the drain.
+      expected_count = next_octave0_count(count);
+      arrival = record_start + real'(expected_count - count) * FRAME_NS;
+      if (u_adc.queue.size() < 10)
+        continue;
+      number = record_count;
+      lead = 8 + number % 12;
+      reg_read_at(REG_FIFO_LEVEL, level, arrival - (real'(lead) + 0.5) * clk_period);
+      if (level > 32'd256)
+        fail($sformatf("FIFO_LEVEL reads %0d, %0d core cycles before record %0d at count %h", level, lead,
+                       number, expected_count));
+      level_probes++;
+      probed = 1;
+    end
+  endtask
+
+  // Stream case with FIFO_LEVEL probes while records arrive
+  task automatic run_stream();
+    fork
+      probe_fifo_level();
+    join_none
+    run_case("stream", -1);
+    disable fork;
+    note($sformatf("%0d FIFO_LEVEL probes, %0d of them ahead of a record on time", level_probes, level_aimed));
+    if (level_aimed < 24)
+      fail($sformatf("only %0d FIFO_LEVEL probes came ahead of a record on time", level_aimed));
+  endtask
+
   // Run a whole case against the model
   task automatic run_case(input string name, input int frames);
     bit ok;
@@ -422,13 +495,19 @@ module coastline_tb;
       frames = case_frames;
     chip_reset(200.0, 0);
     #100;
+    if (name == "workload")
+      read_last_samples(frames, 0);
     start_case(frames);
     note($sformatf("running %0d frames of %s", frames, name));
-    if (name == "workload")
+    if (name == "workload") begin
+      workload_start = $realtime;
       $display("FIGURE workload_start_ns %0.0f", $realtime);
+    end
     send_case_frames(frames);
-    if (name == "workload")
+    if (name == "workload") begin
+      workload_end = $realtime;
       $display("FIGURE workload_end_ns %0.0f", $realtime);
+    end
     drain();
     check_flags(name);
     if (frames == case_frames)
@@ -460,12 +539,133 @@ module coastline_tb;
     return count;
   endfunction
 
+  // Power window of the workload run
+  realtime workload_start = 0.0;
+  realtime workload_end = 0.0;
+  logic [31:0] last_samples[8][3];
+
+  // Last frame up to a limit that gives an octave a sample, frame 0 having the preset count
+  function automatic int last_octave_frame(input int octave, input int limit);
+    logic [23:0] count;
+    for (int k = limit; k >= 0; k--) begin
+      count = case_preset_value + 24'(k);
+      if (octave == 0 || (count & ((24'(1) << octave) - 24'(1))) == (24'(1) << (octave - 1)))
+        return k;
+    end
+    return -1;
+  endfunction
+
+  // Delay-line word of a sample of an octave on an axis
+  function automatic int dl_word(input int octave, input int axis, input longint index);
+    return 256 * (octave / 4) + 64 * axis + int'(index & 63);
+  endfunction
+
+  // Half-band output of an octave's sample from its parent's words, as the specification defines it
+  task automatic half_band(input int octave, input int axis, input longint index, output logic [31:0] value);
+    int taps[7] = '{0, 2, 4, 5, 6, 8, 10};
+    longint weights[7] = '{623, -3742, 19503, 32768, 19503, -3742, 623};
+    logic [31:0] word;
+    longint total;
+    total = 0;
+    for (int t = 0; t < 7; t++) begin
+      win_read(REGION_DL + (octave - 1) % 4, dl_word(octave - 1, axis, 2 * index - taps[t]), word);
+      total += weights[t] * longint'($signed(word));
+    end
+    total = (total + 32768) >>> 16;
+    if (total > 64'sd2147483647)
+      total = 64'sd2147483647;
+    if (total < -64'sd2147483648)
+      total = -64'sd2147483648;
+    value = 32'(total);
+  endtask
+
+  // Read the delay-line words of each octave's last sample inside the power window, before the run and after.
+  // The smoothing of a frame ends before the handoff after next, so the last two frames are left out. After the
+  // run each word must have changed and hold the ADC sample (octave 0) or the half-band output of its parent.
+  task automatic read_last_samples(input int frames, input bit after);
+    logic [31:0] value[3];
+    logic [31:0] expected;
+    logic [23:0] count;
+    int frame;
+    int word;
+    for (int o = 0; o < 8; o++) begin
+      frame = last_octave_frame(o, frames - 3);
+      if (frame < 0) begin
+        fail($sformatf("octave %0d has no sample inside the power window", o));
+        continue;
+      end
+      count = case_preset_value + 24'(frame);
+      for (int a = 0; a < 3; a++) begin
+        word = dl_word(o, a, longint'(count >> o));
+        win_read(REGION_DL + o % 4, word, value[a]);
+        if (!after) begin
+          last_samples[o][a] = value[a];
+          continue;
+        end
+        if (value[a] === last_samples[o][a])
+          fail($sformatf("octave %0d axis %0d: delay-line word %0d of frame %0d still reads %h after the workload",
+                         o, a, word, frame, value[a]));
+        if (o == 0)
+          expected = {samples[frame][47 - 16 * a -: 16], 16'h0};
+        else
+          half_band(o, a, longint'(count >> o), expected);
+        if (value[a] !== expected)
+          fail($sformatf("octave %0d axis %0d: delay-line word %0d of frame %0d reads %h, expected %h",
+                         o, a, word, frame, value[a], expected));
+      end
+      if (after)
+        note($sformatf("octave %0d: sample of frame %0d reads %h %h %h, %h %h %h before the run", o, frame,
+                       value[0], value[1], value[2], last_samples[o][0], last_samples[o][1], last_samples[o][2]));
+    end
+  endtask
+
+  // Count each octave's samples whose frames finish inside the power window
+  task automatic check_power_window(input int frames);
+    int octave_samples[8];
+    int first;
+    int taken;
+    logic [23:0] count;
+    string line;
+
+    reg_expect(REG_COUNT, case_preset_value + 24'(frames), 32'hFF_FFFF, "COUNT after the workload");
+    first = -1;
+    foreach (u_adc.handoffs[i])
+      if (first < 0 && u_adc.handoffs[i] > workload_start)
+        first = i;
+    if (first < 0) begin
+      fail("no handoff inside the power window");
+      return;
+    end
+    taken = 0;
+    foreach (octave_samples[o])
+      octave_samples[o] = 0;
+    for (int i = first; i + 2 < u_adc.handoffs.size() && u_adc.handoffs[i + 2] <= workload_end; i++) begin
+      count = case_preset_value + 24'(i - first);
+      for (int o = 0; o < 8; o++)
+        if (o == 0 || (count & ((24'(1) << o) - 24'(1))) == (24'(1) << (o - 1)))
+          octave_samples[o]++;
+      taken++;
+    end
+    line = "";
+    foreach (octave_samples[o]) begin
+      line = {line, $sformatf(" %0d", octave_samples[o])};
+      if (octave_samples[o] == 0)
+        fail($sformatf("octave %0d has no sample inside the power window", o));
+    end
+    note($sformatf("power window %0.0f to %0.0f ns: %0d frames finished, samples of octaves 0 to 7:%s",
+                   workload_start, workload_end, taken, line));
+    if (taken != frames - 2)
+      fail($sformatf("%0d of %0d frames finished inside the power window", taken, frames - 2));
+    read_last_samples(frames, 1);
+  endtask
+
   // Sustained workload and throughput figure
   task automatic run_workload();
     logic [31:0] occupancy[9];
     int largest;
 
     run_case("workload", -1);
+    check_power_window(case_frames);
     largest = 0;
     for (int u = 0; u < 9; u++) begin
       reg_read(REG_OCC + 8'(u), occupancy[u]);
@@ -1249,7 +1449,7 @@ module coastline_tb;
 
     case (test)
       "workload": run_workload();
-      "stream": run_case("stream", -1);
+      "stream": run_stream();
       "registers": run_registers();
       "resets": run_resets();
       "halt": run_halt();

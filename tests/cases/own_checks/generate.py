@@ -80,15 +80,14 @@ END DESIGN
 """
 
 
-def rail_rows(y, x, stripe_ma, via_ma):
+def rail_rows(y, x, stripe_ma, via_ma, leave_out=()):
     """Current rows of one rail: two Metal5 branches into the via, the via, the TopMetal1 feed, a cell pin."""
-    return [
-        f"Metal5,160.0000,{y}.0000,Metal5,{x}.0000,{y}.0000,{stripe_ma[0] * 1e-3:.3e}",
-        f"Metal5,{x}.0000,{y}.0000,Metal5,240.0000,{y}.0000,{stripe_ma[1] * 1e-3:.3e}",
-        f"Metal5,{x}.0000,{y}.0000,TopMetal1,{x}.0000,{y}.0000,{via_ma * 1e-3:.3e}",
-        f"TopMetal1,{x}.0000,{y}.0000,TopMetal1,{x}.0000,{RING_NORTH[y]}.0000,{via_ma * 1e-3:.3e}",
-        f"Metal5,240.0000,{y}.0000,Metal5,245.0000,{y}.0000,{stripe_ma[1] * 1e-3:.3e}",
-    ]
+    rows = {"branches": [f"Metal5,160.0000,{y}.0000,Metal5,{x}.0000,{y}.0000,{stripe_ma[0] * 1e-3:.3e}",
+                         f"Metal5,{x}.0000,{y}.0000,Metal5,240.0000,{y}.0000,{stripe_ma[1] * 1e-3:.3e}"],
+            "via": [f"Metal5,{x}.0000,{y}.0000,TopMetal1,{x}.0000,{y}.0000,{via_ma * 1e-3:.3e}"],
+            "feed": [f"TopMetal1,{x}.0000,{y}.0000,TopMetal1,{x}.0000,{RING_NORTH[y]}.0000,{via_ma * 1e-3:.3e}",
+                     f"Metal5,240.0000,{y}.0000,Metal5,245.0000,{y}.0000,{stripe_ma[1] * 1e-3:.3e}"]}
+    return [row for part, part_rows in rows.items() if part not in leave_out for row in part_rows]
 
 
 # ring centre lines of each rail: west, east, south and north side
@@ -121,28 +120,32 @@ def ring_rows(y, x, feed_ma, south_ma=None, leave_out=()):
     return [row for part, part_rows in rows.items() if part not in leave_out for row in part_rows]
 
 
-def vdd_rows(stripe_ma=(0.5, 0.5), via_ma=1.0, **ring):
-    return rail_rows(270, 180, stripe_ma, via_ma) + ring_rows(270, 180, via_ma, **ring)
+def vdd_rows(stripe_ma=(0.5, 0.5), via_ma=1.0, rail_leave_out=(), **ring):
+    return rail_rows(270, 180, stripe_ma, via_ma, rail_leave_out) + ring_rows(270, 180, via_ma, **ring)
 
 
-def vss_rows(stripe_ma=(0.5, 0.5), via_ma=1.0, **ring):
-    return rail_rows(310, 220, stripe_ma, via_ma) + ring_rows(310, 220, via_ma, **ring)
+def vss_rows(stripe_ma=(0.5, 0.5), via_ma=1.0, rail_leave_out=(), **ring):
+    return rail_rows(310, 220, stripe_ma, via_ma, rail_leave_out) + ring_rows(310, 220, via_ma, **ring)
 
 
-def write_case(name, vdd_rows, vss_rows, vdd_volts=1.195, vss_volts=0.004, figures=None, leave_out=()):
+def write_case(name, vdd_rows, vss_rows, vdd_volts=1.195, vss_volts=0.004, figures=None, leave_out=(),
+               report_text=None):
     folder = HERE / name
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "ir").mkdir(parents=True)
-    drop_mv = 1e3 * max(1.2 - vdd_volts, vss_volts)
-    report = {"figures": figures if figures is not None else
-              {"power_mw": 10.0, "workload_ns": 50000.0, "ir_drop_mv": round(drop_mv, 4),
-               "ir_drop_pct": round(drop_mv / 12, 6)}}
-    (folder / "report.json").write_text(json.dumps(report, indent=2) + "\n")
+    if figures is None:
+        drop_mv = 1e3 * max(1.2 - vdd_volts, vss_volts)
+        figures = {"power_mw": 10.0, "workload_ns": 50000.0, "ir_drop_mv": round(drop_mv, 4),
+                   "ir_drop_pct": round(drop_mv / 12, 6)}
+    report = {"figures": figures}
+    (folder / "report.json").write_text(report_text or json.dumps(report, indent=2) + "\n")
     for net, rows, volts, y in (("VDD", vdd_rows, vdd_volts, 270), ("VSS", vss_rows, vss_volts, 310)):
         if f"{net}.current.csv" not in leave_out:
             (folder / "ir" / f"{net}.current.csv").write_text(HEADER + "".join(row + "\n" for row in rows))
-        (folder / "ir" / f"{net}.voltage.csv").write_text(
-            VOLTAGE_HEADER + f"u_load,{net},Metal5,245.0000,{y}.0000,{volts:.6f}\n")
+        volts = volts if isinstance(volts, str) else f"{volts:.6f}"
+        if f"{net}.voltage.csv" not in leave_out:
+            (folder / "ir" / f"{net}.voltage.csv").write_text(
+                VOLTAGE_HEADER + f"u_load,{net},Metal5,245.0000,{y}.0000,{volts}\n")
 
 
 (HERE / "power_grid.def").write_text(GRID_DEF.format(vdd_strip_end=230000))
@@ -189,6 +192,22 @@ write_case("power_ring_uncovered", vdd_rows(leave_out=("west",)), vss_rows())
 
 # no row on the VSS pad's own wire and via to the ring
 write_case("power_pad_uncovered", vdd_rows(), vss_rows(leave_out=("pad",)))
+
+# no row on the VDD TopVia1 array, whose stripes carry their current
+write_case("power_via_uncovered", vdd_rows(rail_leave_out=("via",)), vss_rows())
+
+# a missing VDD voltage table
+write_case("power_no_voltage", vdd_rows(), vss_rows(), leave_out=("VDD.voltage.csv",))
+
+# a VDD voltage that is no number
+write_case("power_unparsable", vdd_rows(), vss_rows(), vdd_volts="1.19x",
+           figures={"power_mw": 10.0, "workload_ns": 50000.0, "ir_drop_mv": 4.0, "ir_drop_pct": 0.333333})
+
+# a report without sign-off's own drop figure
+write_case("power_no_drop", vdd_rows(), vss_rows(), figures={"power_mw": 10.0, "workload_ns": 50000.0})
+
+# a report cut short
+write_case("power_cut_report", vdd_rows(), vss_rows(), report_text='{"figures": {"power_mw": 10.0,\n')
 
 # Clock trunks: the clk pad, one root buffer and the pad net routed on Metal2 and Metal3.
 TRUNK_DEF = """VERSION 5.8 ;
