@@ -89,7 +89,22 @@ write_corner_report $build_dir/5_3_eco_shift.corners.rpt
 
 # back to the flow's constraints
 replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
+
+# Legalize only the new and resized cells. Every other cell is held, so that its routed nets stay as they are.
+# With all cells free, legalization moved 4,230 cells in a trial on fp-5, among them tie cells and diodes at
+# the output FIFO's pins, and the router then stopped on those nets (DRT-1010, a non-orthogonal wire).
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Take the wires off each net that touches a changed cell; the router then routes those nets again.
 set changed 0
