@@ -116,17 +116,33 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }
 }
+# Route every net again whose wire holds an extended path point. The router writes the pin connections of
+# macro and pad pins so, and a router in a later session reads those back as non-orthogonal wires and stops
+# (DRT-1010). fp-5's routed database holds 1,842 such nets, 1,841 of them on macro or pad pins.
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} continue
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      dict set nets [$net getName] $net
+      break
+    }
+  }
+}
+
 # The signal nets that detailed routing left with a violation are routed again too.
 set drc [open $build_dir/5_2_route.drc.rpt]
 foreach {- name} [regexp -all -inline {net:([^ \n]+)} [read $drc]] {
   set name [string map {\\ {}} $name]
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
     dict set nets $name $net
   }
 }
