@@ -26,6 +26,7 @@ EM_DERATE = 0.5
 EM_MARGIN = 0.7
 BIN_UM = 20.0
 VIA_REACH_UM = 20.0
+CONTINUATION_UM = 5.0
 
 # core supply pads of each rail, as in doc/pinout.rst
 SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
@@ -123,6 +124,7 @@ class Shapes:
     """Boxes of one supply net on each layer, binned for lookup by point (dbu)."""
 
     def __init__(self, units):
+        self.units = units
         self.bin = int(BIN_UM * units)
         self.wires = defaultdict(lambda: defaultdict(list))
         self.vias = defaultdict(lambda: defaultdict(list))
@@ -513,6 +515,15 @@ class Pad:
                   "east": lambda rect: rect[0] < self.box[0], "north": lambda rect: rect[1] < self.box[1]}[self.side]
         self.strips = [(layer, rect) for layer, rect in shapes.plain
                        if overlaps(rect, self.box) and toward(rect) and not within(rect, ring.outer)]
+
+        # Follow the connection through its vias onto a continuation on the other top metal that starts
+        # beside the pad cell, as the power-grid stage draws for the north and south pads.
+        vias = [rect for rect in shapes.via_boxes if any(overlaps(rect, strip) for _, strip in self.strips)]
+        for layer, rect in shapes.plain:
+            if (layer, rect) in self.strips or not toward(rect) or within(rect, ring.outer):
+                continue
+            if gap(rect, self.box) <= CONTINUATION_UM * shapes.units and any(overlaps(rect, via) for via in vias):
+                self.strips.append((layer, rect))
         self.vias = {rect for rect in shapes.via_boxes if any(overlaps(rect, strip) for _, strip in self.strips)}
         self.landing = {rect for rect in self.vias if ring.under(rect)}
         self.abutting = any(layer == side_layer and overlaps(strip, side)
