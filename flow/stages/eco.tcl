@@ -106,52 +106,22 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off each net that touches a changed cell; the router then routes those nets again.
+# Take the wires off every net, and route the whole design again on the global routes. Rerouting only the nets
+# of changed cells failed in three trials on fp-5's routed database: the router of this second session read
+# the extended path points of 1,842 untouched macro and pad pin connections back as non-orthogonal wires and
+# stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to 666,205 violations.
 set changed 0
-set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    incr changed
   }
 }
-# Route every net again whose wire holds an extended path point. The router writes the pin connections of
-# macro and pad pins so, and a router in a later session reads those back as non-orthogonal wires and stops
-# (DRT-1010). fp-5's routed database holds 1,842 such nets, 1,841 of them on macro or pad pins.
-set decoder [odb::dbWireDecoder]
+set nets [dict create]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} continue
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      dict set nets [$net getName] $net
-      break
-    }
-  }
-}
-
-# The signal nets that detailed routing left with a violation are routed again too.
-set drc [open $build_dir/5_2_route.drc.rpt]
-foreach {- name} [regexp -all -inline {net:([^ \n]+)} [read $drc]] {
-  set name [string map {\\ {}} $name]
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-    dict set nets $name $net
-  }
-}
-close $drc
-foreach name [dict keys $nets] {
-  set wire [[dict get $nets $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  dict set nets [$net getName] $net
 }
 puts "coastline: $changed cells new, moved or resized; [dict size $nets] nets to route again"
 
