@@ -166,7 +166,8 @@ reset-sim:
 SIGNOFF_OUT ?= build/signoff/coastline
 .PHONY: check-power check-clock own-checks-selftest
 check-power:
-	taskset -c $(CPUS) scripts/check_power.py $(SIGNOFF_OUT) --layout $(BUILD)/6_final.odb --report $(BUILD)/power_em.rpt
+	taskset -c $(CPUS) scripts/check_power.py $(SIGNOFF_OUT) --layout $(BUILD)/6_final.odb --report $(BUILD)/power_em.rpt \
+	  --pictures $(BUILD)/power
 check-clock:
 	taskset -c $(CPUS) scripts/check_clock.py $(BUILD)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics
 own-checks-selftest:

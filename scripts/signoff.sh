@@ -36,7 +36,7 @@ esac
 # own checks of the targets that sign-off does not measure
 check floorplan scripts/check_floorplan.py "$build/2_1_floorplan.odb" "$build/6_final.odb"
 check clock scripts/check_clock.py "$build/6_final.odb" --parasitics "$out/parasitics"
-check power scripts/check_power.py "$out" --layout "$build/6_final.odb" --report "$logs/power_em.rpt"
+check power scripts/check_power.py "$out" --layout "$build/6_final.odb" --report "$logs/power_em.rpt" --pictures "$logs"
 check scan_shift scripts/scan_shift.sh "$build/6_final.v"
 check mbist_sim scripts/mbist_sim.sh "$build/6_final.v"
 check reset_sim env RESET_SIM_FRONTEND=yosys scripts/reset_sim.sh
