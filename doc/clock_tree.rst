@@ -184,7 +184,11 @@ trunk's cells are then held in place (FIRM and dont_touch), after their
 supplies are connected. If no clear track is found within 11.52 um of the
 driver, the stage reports it and leaves the trunk to the router. In run
 ``fp-6`` the pad net has a spine from 321.0 to 379.7 um and ``core_clk``
-one from 379.7 to 1,336.4 um, with 36 cuts in all.
+one from 379.7 to 1,336.4 um, with 36 cuts in all. That wiring stays in
+the routed database, but the detailed routing of the ECO stage removes it,
+so the trunk of ``fp-6``'s final database is open (``runs/fp.rst``). The
+trunk must be kept, or drawn again, through that stage before it can be
+signed off.
 
 Special nets are ideal in the flow's parasitic estimates, so the flow's
 timing at placement and global route leaves out the trunk's wire delay,
@@ -283,7 +287,11 @@ Not checked
 -----------
 
 No typical corner is loaded in the flow, so clock slew is judged against
-sign-off's limit at typical only by sign-off. The shift mode puts the ADC,
+sign-off's limit at typical only by sign-off. The ECO stage upsizes every
+clock buffer whose register pins see more than 0.2 ns of slew at the slow
+corner on extracted parasitics (13 in ``fp-6``), but it routes the design
+again afterwards, and sign-off of ``fp-6`` still found 60 register pins
+over 150 ps at typical, up to 738 ps. The shift mode puts the ADC,
 SPI and output-port flops on ``clk`` through the clock muxes, and its hold
 is repaired in a stage of its own (``flow/stages/shift_hold.tcl``) before
 detailed routing. The clock balance is made with placement parasitics;

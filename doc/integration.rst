@@ -260,11 +260,14 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
-Total power, ``func``, workload              **placeholder**   power report of the closing sign-off run, to
-                                                               be filled in
+Total power, ``func``, workload              89.31 mW          sign-off ``power`` of ``fp-6``'s final
+                                                               database (an estimate, see below)
 Total power, ``func``, workload              89.47 mW          whole sign-off run of ``fp-3``
-                                                               (``runs/signoff.csv``), before timing closure
 ============================================ ================= ===============================================
+
+The workload leaves 23 of the 48 scales with zero products, because the
+simulated SRAMs start at zero, so these figures are estimates on the low
+side (``doc/verification.rst``).
 
 Sign-off coverage
 -----------------
@@ -274,18 +277,24 @@ GDS, followed by the project's own checks of the floorplan, the clock
 trunk and arrivals, IR drop and supply EM, and the scan shift simulation.
 
 ============================================ ===============================================
-Check                                        Closing run
+Check                                        Run ``fp-6``
 ============================================ ===============================================
-Function (bench, coverage, mutants, gatesim) **placeholder**, to be filled from the closing run
-Logic (size, equiv, rtl, structure,          **placeholder**, to be filled from the closing run
+Function (bench, coverage, mutants, gatesim) all pass
+Logic (size, equiv, rtl, structure,          all pass
 crossings)
-Layout (placement, macros, grid, routing,    **placeholder**, to be filled from the closing run
-antenna, power, ir)
-Decks (drc, lvs)                             **placeholder**, to be filled from the closing run
-Timing (slack, clocks, electrical, sdc,      **placeholder**, to be filled from the closing run
-constrained, exceptions)
-Own checks                                   **placeholder**, to be filled from the closing run
+Layout (placement, macros, grid, routing,    placement, macros, grid, antenna, power and ir
+antenna, power, ir)                          pass; routing fails on the two clock trunk nets,
+                                             open in the final database
+Decks (drc, lvs)                             not finished in the recorded run
+Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
+constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
+Own checks                                   floorplan, scan shift, MBIST simulation and
+                                             reset simulation pass; supply and clock fail
 ============================================ ===============================================
+
+The design is not signed off. The hand-off views were built and read back
+from the final database of run ``fp-5``, which has the same floorplan and
+grid but no ECO.
 
 These are not covered by the sign-off or the own checks.
 

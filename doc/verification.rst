@@ -241,18 +241,14 @@ and ``+seed`` sets the random start. The case files are read from
 Results on the current RTL
 --------------------------
 
-All twelve runs pass. ``workload`` prints ``FIGURE cycles_per_sample 438``
-(eigen engine 438, lane array 426, delay-line ports 412, smoothing ports and
-decimator 219 core cycles).
+All twelve runs pass. ``workload`` prints ``FIGURE cycles_per_sample 434``
+(the eigen engine's 434 cycles per matrix bind, ahead of the lane array's
+426), in the bench run of the sign-off of ``fp-6``.
 
-A record that reaches the output FIFO while the FIFO is empty and the port is
-idle waits there until the next record arrives or the datapath halts. In case
-``stream`` the octave-0 records of voices 0, 2 and 4 are complete on the port
-about 1,930 core cycles after the handoff of their frame, each just ahead of
-the next voice's record, and those of voices 1, 3 and 5 after about 1,040.
-Reads of ``FIFO_LEVEL`` while such a record waits return 0, with
-``STATUS.FIFO_EMPTY`` set. Every record arrives, in order, and the
-specification sets no record latency, so no run fails on this.
+In a trace of case ``stream`` (seed 1) every record reached the pins 13 to
+14 core cycles after the output FIFO accepted it. The specification sets no
+record latency, so no run checks it beyond the order and arrival of every
+record.
 
 Peak power
 ----------

@@ -58,6 +58,8 @@ fp-1      2026-12-23 global route                 -13.14    -764.72   -2.08    8
 fp-2      2026-12-23 global route                 -3.84     -93.06    -2.81    1           --     --            --      --
 fp-3      2026-12-23 GDS, whole sign-off run      -0.96     -11.48    -2.10    0           0      --            --      --
 fp-4      2026-12-23 detailed route, final        -0.97     -12.00    -1.99    0           0      --            --      --
+fp-5      2026-12-23 GDS, partial sign-off        -0.50     -4.79     -1.59    0           0      --            --      --
+fp-6      2026-12-23 ECO, GDS, sign-off           -0.45     -3.85     -2.12    0           0      --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -107,9 +109,14 @@ fp-3      as ``fp-2`` from an empty folder, with the supply fixes, repair at
           global route and the monitor pads' constraints
 fp-4      as ``fp-3`` from its global placement, with every scan flop
           stitched
+fp-5      as ``fp-4`` from an empty folder; ECO trials on its routed
+          database (``fp.rst``, ``power-fp-5.rst``)
+fp-6      pad-connection cuts clear of pdngen's, the data mux leg balanced,
+          the trunk pre-routed, ``out_clk`` forwarded in ``shift``, the ECO
+          in the chain; sign-off without its decks
 ========= ======================================================================
 
-``routed.png`` shows the routed database of ``fp-3``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-6``. ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.

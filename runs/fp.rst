@@ -199,3 +199,176 @@ clock                     fails: trunk segments of minimum width at pin
 
 The three-to-one drop asymmetry of ``edge-8`` is gone with the 1 um macro
 halo: it came from one VDD rail above SM0 fed from one end over 813 um.
+
+fp-5
+----
+
+``fp-5`` is the flow of commit ``c823ece`` (every scan flop stitched) from an
+empty folder, on 8 threads (CPUs 0 to 7), to GDS in 86 minutes. Global
+routing ended with no overflow again. Detailed routing ended with no
+violation, and its antenna rounds left no net over the ratio (one in
+``fp-3``).
+
+============================== ============== ============== ==============
+Point                          Setup WNS (ns) Setup TNS (ns) Hold WNS (ns)
+============================== ============== ============== ==============
+Clock tree, repaired           -0.22          -0.25          +0.02
+Global route, before repair    -0.90          -27.94         -1.59
+Global route, after repair     -0.50          -4.79          -1.59
+============================== ============== ============== ==============
+
+The hold miss at global route is on the coefficient store's read-data
+registers (``macro_rdata[94]``, ``SCD``), a scan path between two clock
+groups, as in ``fp-3``. The hold repairs of the global-route and shift
+stages run on placement parasitics and leave it, so the ECO stage takes it.
+
+In ``shift``, ``out_clk`` failed its output budget at -2.89 ns before any
+repair. The port carries ``clk`` in that mode, and timed as data against
+``clk`` its falling edge, half a period after the rising one, could never
+meet the 15.6 ns budget. ``flow/sdc/shift.sdc`` now forwards it as a clock,
+as in ``func``, and times ``out_valid`` and ``out_data`` against it.
+
+A sign-off run of ``fp-5`` (``-j 3``, beside ``fp-6``) found ``structure``,
+``equiv`` and ``antenna`` passing, with their ``fp-3`` rows left stale in
+``signoff/pending``. The supply check of its final database is in
+``power-fp-5.rst``: drop 0.40% per rail and no segment over the EM limit
+(worst Metal1 0.971), but six VDD pads with no wire of their own to the ring
+and one south VSS connection that the power-grid stage skipped.
+
+ECO trials on fp-5
+------------------
+
+The ECO stage (``flow/stages/eco.tcl``) was tried on ``fp-5``'s routed
+database with 4 threads before it went into the chain. Extraction read
+slow setup -1.21 ns and hold -2.35 ns (381 endpoints), fast hold -1.85 ns.
+Repair in the flow constraints upsized 17 clock buffers for slew, fixed 74
+slew, 14 fanout and 88 load misses with 45 buffers, took setup to +0.04 ns
+and inserted 1,164 hold buffers, after which slow hold read +0.05 ns. The
+fast corner kept 24 hold misses on the output-port registers' ``SCD``
+(-1.64 ns), whose generated clock takes the slow corner's latency in a
+two-corner session.
+
+The first trial then stopped in detailed routing::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2136, 1638.84)
+   end=(2136.58, 1640.65), layer Metal2 on net net22133
+
+The net joins a tie cell and a diode to a pin of OF, and legalization had
+moved 4,230 cells, which the stage now limits to the new and resized ones
+(1,528). The second trial stopped the same way on nets that the ECO had not
+touched, all on macro pins. Their wires hold extended path points
+(``POINT_EXT``) at the pin connections, which the router writes and a
+router in a later session reads back as non-orthogonal wires. fp-5's routed
+database holds 1,842 such nets, 1,841 on macro or pad pins; the stage now
+routes them again as well (4,412 nets in the third trial).
+
+fp-6
+----
+
+``fp-6`` is the committed flow from an empty folder with the fixes that
+``fp-3``'s sign-off and the trials above called for: the pad connections'
+TopVia2 cuts kept clear of pdngen's, the output-port data mux balanced in
+``shift``, the trunk drawn as fixed wide wiring, ``out_clk`` forwarded as a
+clock in ``shift``, and the ECO in the chain. It ran on 8 threads (CPUs 0
+to 7) to detailed routing, and the ECO and GDS were made from that routed
+database with the stage as finally committed (``eco.tcl`` changed twice
+while the routing ran, so the stamps of the later stages were renewed).
+
+The clock tree stage drew both trunk nets::
+
+   coastline: clock trunk clk_trunk24977 on a Metal4 spine at x 1300.80 um from y 321.00 to 379.69 um, 2 pins, 12 cuts
+   coastline: clock trunk core_clk on a Metal4 spine at x 1299.36 um from y 379.69 to 1336.43 um, 3 pins, 24 cuts
+
+and the clk legs of the ADC, SPI and output-port data muxes took 3, 3 and
+4 delay cells toward a core mean of 4.41 ns. Global routing ended with no
+overflow. Detailed routing ended with no violation, and its antenna rounds
+(199, 16 and 3 nets) left none.
+
+============================== ============== ============== ==============
+Point                          Setup WNS (ns) Setup TNS (ns) Hold WNS (ns)
+============================== ============== ============== ==============
+Clock tree, repaired           +0.004         0              +0.04
+Global route, before repair    -3.16          -73.79         -2.12
+Global route, after repair     -0.45          -3.85          -2.12
+ECO, extracted, before repair  -1.36          -6.31          -3.00
+ECO, after repair (func)       +0.057         0              +0.051
+============================== ============== ============== ==============
+
+On the extracted routed database the ECO upsized 13 clock buffers for
+slew (5 other clock drivers stay over its 0.2 ns slow-corner threshold),
+fixed the electrical misses with 55 buffers, took func setup from -1.36 to
++0.057 ns and inserted 1,941 hold buffers (865 endpoints at -3.00 ns
+before), 60 more for shift; shift setup, -1.75 ns on 7 reset pins that
+``rst_n`` reaches within 8.68 ns, went to +0.36 ns by resizing. The fast
+corner keeps 21 hold misses on the output-port registers' reset pins in
+func and 9 on ``out_data`` in shift, where both corners in one session give
+the divided and forwarded clocks the slow corner's latency; sign-off times
+each corner on its own. The ECO then routed the whole design again from
+the global routes: 29,293 violations at the first pass, none after the
+fifth, 5,765,193 um of wire and 689,022 vias.
+
+Sign-off of fp-6
+^^^^^^^^^^^^^^^^
+
+``scripts/signoff.sh`` ran the whole ``signoff run`` on ``fp-6``'s final
+database and GDS with ``SIGNOFF_JOBS=10`` (CPUs 0 to 7 and 10 to 12), from
+commit ``892910a``; the own checks ran beside it on the same database, and
+the supply check on a ``--only ir,power`` run of its own, because the whole
+run writes ``report.json`` only at its end. Its DRC decks and LVS had not
+finished when this record was written.
+
+The five checks that ``fp-3`` failed on the unstitched flops (structure,
+constrained, equiv, rtl, gatesim) pass, as does ``antenna``; their rows in
+``signoff/pending`` are gone. ``clocks`` no longer finds the output-port
+registers early in ``shift``, and ``sdc`` and ``exceptions`` pass with
+``out_clk`` forwarded in that mode. Hold improved from -3.48 ns on 806
+endpoints to -0.41 ns on 36::
+
+   OPEN  slack   recovery/func/slow: -2.3901 ns, 34 of 11243 endpoints miss
+                 setup/func/slow: -1.15 ns, 27 of 23946 endpoints miss
+                 hold/func/slow: -0.40536 ns, 36 of 23641 endpoints miss
+                 hold/func/fast: -0.086353 ns, 5 of 23641 endpoints miss
+                 recovery/shift/slow: -4.8851 ns, rst_n to ...macro_rdata[28]$_DFF_PN0_/RESET_B; 119 miss
+   OPEN  clocks  slew/func/typ: 737.61 ps (at most 150), 60 of 11244 pins over
+   OPEN  electrical  slew/func/slow: 272 pins over; capacitance: 126 pins over
+   FAIL  routing opens: 2 of 95036 signal nets open: core_clk (...), clk_trunk24977 (...)
+   FAIL  parasitics  2 of 95002 loaded nets have no or partial parasitics: clk_trunk24977, core_clk
+
+The ECO's timing was good before its reroute (func setup +0.057 ns, hold
++0.051 ns on the extracted routed database) and the stage's own report of
+its result, extracted again, read setup -1.94 ns and hold -0.23 ns. The
+worst recovery path runs through four ``sg13g2_dlygate4sd3_1`` hold buffers
+on the core reset tree, one of which drives 0.36 pF with a 2.3 ns slew: the
+legalizer, with every other cell held, put the new buffers up to 148 um
+from their drivers, and the electrical repair had already run. A second
+round of repair after the reroute, with the electrical repair after hold,
+is the fix.
+
+The trunk's fixed wiring is in ``5_2_route.odb`` and not in
+``5_3_eco.odb``. A replay of the ECO's steps on ``5_2_route.odb`` (extracted
+parasitics, upsizing, the incremental global route and its legalization,
+the mode changes, the wire removal, fill and ``global_connect``) kept all 18
+boxes of ``core_clk``'s special wiring, so it is the ECO's detailed routing
+that takes it off; its signal wiring then crosses the trunk's place (138
+shapes within spacing of the old trunk), so the wiring cannot simply be
+drawn again.
+
+======================== =====================================================
+Own check                fp-6
+======================== =====================================================
+floorplan                passes
+scan shift               passes, 4 chains of 2,811 flops
+MBIST simulation         passes: clean run and stuck cells in DL2, CF1, SM0,
+                         OF each reported with macro, word, element and bit
+reset simulation         passes in func and mbist
+supply                   drop VDD 0.39%, VSS 0.37%; no grid segment over the
+                         EM limit (Metal1 0.743 VDD, 0.781 VSS); ring 0.336
+                         (TopVia2); fails on the six VDD pads without a wire
+                         of their own and ``u_pad_vss_s1``
+clock                    fails: no trunk wire (see above), register arrivals
+                         up to 4.08 ns from the mean at the slow corner
+======================== =====================================================
+
+The drop pictures of this run are ``drop-vdd-fp-6.png`` and
+``drop-vss-fp-6.png``. Sign-off's ``power`` read 89.31 mW over the workload
+window and ``ir`` passed.
