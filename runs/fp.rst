@@ -372,3 +372,27 @@ clock                    fails: no trunk wire (see above), register arrivals
 The drop pictures of this run are ``drop-vdd-fp-6.png`` and
 ``drop-vss-fp-6.png``. Sign-off's ``power`` read 89.31 mW over the workload
 window and ``ir`` passed.
+
+Decks on fp-6's routed database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Because the decks take longer than the rest of the sign-off, ``signoff run
+--only drc`` (``-j 4``) was started on a GDS of ``fp-6``'s routed database
+before the ECO (``6_final`` written from ``5_2_route.odb``, with the same
+seal ring and fill), with a copy of ``signoff/coastline.toml`` whose files
+point at it. The front, back, wells, density and extra decks 1 to 5 had
+finished when this was written:
+
+========= =============================================================
+Deck      Markers
+========= =============================================================
+back      866, all Pad.fR (527 on Metal2, 99 TopMetal2, 60 each on
+          Metal3 to Metal5 and TopMetal1): the kit's pad cells
+front     0
+wells     0
+density   0
+extra 1-5 0
+========= =============================================================
+
+The 980 TV2.b, 294 TV2.a and 4 TM1.b markers of ``fp-3`` at the north and
+south pad connections are gone. Extra deck 0 was still running.
