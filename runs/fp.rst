@@ -369,6 +369,9 @@ clock                    fails: no trunk wire (see above), register arrivals
                          up to 4.08 ns from the mean at the slow corner
 ======================== =====================================================
 
+``signoff.csv`` still holds the figures of ``fp-3``, because the run
+writes its record (``--record``) only when it ends, after the decks.
+
 The drop pictures of this run are ``drop-vdd-fp-6.png`` and
 ``drop-vss-fp-6.png``. Sign-off's ``power`` read 89.31 mW over the workload
 window and ``ir`` passed.
