@@ -285,7 +285,8 @@ crossings)
 Layout (placement, macros, grid, routing,    placement, macros, grid, antenna, power and ir
 antenna, power, ir)                          pass; routing fails on the two clock trunk nets,
                                              open in the final database
-Decks (drc, lvs)                             not finished in the recorded run
+Decks (drc, lvs)                             lvs fails only on the two open trunk nets;
+                                             drc had not finished
 Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
 constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
 Own checks                                   floorplan, scan shift, MBIST simulation and

@@ -314,8 +314,8 @@ Sign-off of fp-6
 database and GDS with ``SIGNOFF_JOBS=10`` (CPUs 0 to 7 and 10 to 12), from
 commit ``892910a``; the own checks ran beside it on the same database, and
 the supply check on a ``--only ir,power`` run of its own, because the whole
-run writes ``report.json`` only at its end. Its DRC decks and LVS had not
-finished when this record was written.
+run writes ``report.json`` only at its end. Its DRC decks had not finished
+when this record was written.
 
 The five checks that ``fp-3`` failed on the unstitched flops (structure,
 constrained, equiv, rtl, gatesim) pass, as does ``antenna``; their rows in
@@ -333,6 +333,7 @@ endpoints to -0.41 ns on 36::
    OPEN  electrical  slew/func/slow: 272 pins over; capacitance: 126 pins over
    FAIL  routing opens: 2 of 95036 signal nets open: core_clk (...), clk_trunk24977 (...)
    FAIL  parasitics  2 of 95002 loaded nets have no or partial parasitics: clk_trunk24977, core_clk
+   FAIL  lvs     opens: 2 opens: core_clk is in 3 pieces, ..., clk_trunk24977 is in 2 pieces, ...
 
 The ECO's timing was good before its reroute (func setup +0.057 ns, hold
 +0.051 ns on the extracted routed database) and the stage's own report of
