@@ -286,7 +286,8 @@ Layout (placement, macros, grid, routing,    placement, macros, grid, antenna, p
 antenna, power, ir)                          pass; routing fails on the two clock trunk nets,
                                              open in the final database
 Decks (drc, lvs)                             lvs fails only on the two open trunk nets;
-                                             drc had not finished
+                                             drc of the final GDS had not finished (it
+                                             passes on the routed database before the ECO)
 Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
 constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
 Own checks                                   floorplan, scan shift, MBIST simulation and
