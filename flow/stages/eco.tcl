@@ -1,10 +1,14 @@
 # coastline timing ECO on the routed database
 
-# Repair the setup and hold misses that are left after detailed routing, with parasitics extracted from the
-# routed wires (OpenRCX and the platform's rules), then reroute only what changed. The stage reads and writes
-# databases of its own, so that the routed database stays as it was.
+# Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
+# from the routed wires (OpenRCX and the platform's rules), in two rounds:
+#   1. repair every mode on the routed database's parasitics, legalize, and route the whole design again;
+#   2. extract the new wires, repair again, legalize only the new and resized cells, and route again only the
+#      nets of the cells that changed, in the same session.
+# The stage reads and writes databases of its own, so that the routed database stays as it was.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] special.tcl]
 load_two_corners $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -16,85 +20,185 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
 
-# Extract the routed wires and read the result at both corners.
+# The signal nets with fixed special wiring: the clock trunk that the clock tree stage drew.
+set special_signal_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    lappend special_signal_nets [$net getName]
+  }
+}
+puts "coastline: special signal nets [join $special_signal_nets {, }]"
+
+# Extract the routed wires and read the result at both corners. extract_parasitics takes the special wiring
+# off the nets that it extracts, so the trunk's special shapes are recorded and drawn again.
 proc read_extracted {spef} {
+  set shapes [special_shapes $::special_signal_nets]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set restored [restore_special_shapes $shapes]
+  puts "coastline: $restored special shapes drawn again after extraction"
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-read_extracted $build_dir/5_3_eco_before.spef
-write_timing_reports $build_dir/5_3_eco_before
-write_corner_report $build_dir/5_3_eco_before.corners.rpt
 
-# Note where every cell stands and what it is, so that the nets of new, moved and resized cells can be found.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+# Where every cell stands and what it is, so that new, moved and resized cells can be found.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $states
+}
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }
 
 # Upsize the clock buffers whose routed nets give a register clock pin more than 0.2 ns of slew at the slow
 # corner, which keeps it under the 150 ps limit at the typical one. repair_design leaves clock nets alone, and
 # the tree builder leaves some buffers far from the sinks that they drive.
-set clock_slew_limit 0.2
-set upsized [dict create]
-set left {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  set cell [get_cells -of_objects $driver]
-  set name [get_full_name $cell]
-  if {[dict exists $upsized $name]} continue
-  if {[string match "sg13g2_buf_*" [get_property $cell ref_name]] && [get_property $cell ref_name] ne "sg13g2_buf_16"} {
-    replace_cell $cell sg13g2_buf_16
-    dict set upsized $name 1
-  } elseif {$name ni $left} {
-    lappend left $name
+proc upsize_clock_buffers {} {
+  set clock_slew_limit 0.2
+  set upsized [dict create]
+  set left {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $upsized $name]} continue
+    if {[string match "sg13g2_buf_*" [get_property $cell ref_name]] && [get_property $cell ref_name] ne "sg13g2_buf_16"} {
+      replace_cell $cell sg13g2_buf_16
+      dict set upsized $name 1
+    } elseif {$name ni $left} {
+      lappend left $name
+    }
+  }
+  puts "coastline: [dict size $upsized] clock buffers upsized for slew, [llength $left] other drivers over the limit: [lrange $left 0 9]"
+}
+
+# Hold repair guard. In a session with two corners, the divided and forwarded clocks (out_clk_div, out_clk_data,
+# out_clk) take the slow corner's latency up to their mux at the fast corner too, so the fast corner shows hold
+# and removal misses at the output-port registers and ports that sign-off, one corner at a time, does not see
+# (fp-6: -1.58 ns at core_out_data[*] RESET_B in this session, func hold met at every corner in sign-off).
+# Repairing them put delay cells on the shared reset tree, which then broke recovery at other registers.
+# This exception exists only in this stage's session: sign-off reads func.sdc, mbist.sdc and shift.sdc.
+proc guard_hold_repair {} {
+  set clocks [get_clocks -quiet {out_clk_div out_clk_data out_clk}]
+  if {[llength $clocks] > 0} {
+    set_false_path -hold -to $clocks
   }
 }
-puts "coastline: [dict size $upsized] clock buffers upsized for slew, [llength $left] other drivers over the limit: [lrange $left 0 9]"
 
-# Repair the slews and loads of the long routed nets first, then setup and hold in the flow's constraints
-# (func with scan_en free, so that the chains' hold is repaired too).
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-write_corner_report $build_dir/5_3_eco_func.corners.rpt
-
-# Repair MBIST, whose constraints are read over the flow's, as in the global-route stage.
-read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
-set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-write_corner_report $build_dir/5_3_eco_mbist.corners.rpt
-
-# Repair shift, where rst_n reaches every flop's reset pin within 8.68 ns (-1.75 ns on fp-6 before this
-# repair). Its constraints replace the functional clocks, so those are deleted first: the divided
-# clocks on the output-port muxes would otherwise stay on registers that shift clocks from clk.
-# The shift mode's multicycle paths on the SPI ports stay in the session after it, which only eases this
-# stage's own reports of those ports.
+# Delete the clocks and read another mode's constraints. The shift constraints replace the functional clocks:
+# the divided clocks on the output-port muxes would otherwise stay on registers that shift clocks from clk.
 proc replace_clocks {sdc} {
   delete_generated_clock [get_clocks -filter "is_generated==1"]
   delete_clock [all_clocks]
   unset_case_analysis [get_ports {test_mode scan_en bist_en}]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  guard_hold_repair
 }
-replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
-write_corner_report $build_dir/5_3_eco_shift_before.corners.rpt
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-write_corner_report $build_dir/5_3_eco_shift.corners.rpt
 
-# back to the flow's constraints
-replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
+# One repair of every mode: electrical first, then setup and hold in the flow's constraints (func with scan_en
+# free, so that the chains' hold is repaired too), MBIST over them, shift (where rst_n reaches every flop's
+# reset pin within 8.68 ns), and electrical again in the flow's constraints, since the hold buffers of the
+# rounds before can drive long nets. The margins leave room for the parasitics of the new routes.
+proc repair_modes {tag} {
+  global build_dir
+  guard_hold_repair
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
 
-# Legalize only the new and resized cells. Every other cell is held, so that its routed nets stay as they are.
-# With all cells free, legalization moved 4,230 cells in a trial on fp-5, among them tie cells and diodes at
-# the output FIFO's pins, and the router then stopped on those nets (DRT-1010, a non-orthogonal wire).
+  read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
+  set_propagated_clock [all_clocks]
+  guard_hold_repair
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  write_corner_report $build_dir/5_3_eco_${tag}_mbist.corners.rpt
+
+  # The shift mode's multicycle paths on the SPI ports stay in the session after it, which only eases this
+  # stage's own reports of those ports.
+  replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
+  write_corner_report $build_dir/5_3_eco_${tag}_shift_before.corners.rpt
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  write_corner_report $build_dir/5_3_eco_${tag}_shift.corners.rpt
+
+  replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
+  repair_design -slew_margin 20 -cap_margin 20
+  write_corner_report $build_dir/5_3_eco_${tag}_repaired.corners.rpt
+}
+
+# Route again after the fillers are back, and repair the antennas that long new routes can break.
+proc route_and_antennas {} {
+  global build_dir
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+  set antenna_rounds 0
+  while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+    incr antenna_rounds
+  }
+}
+
+read_extracted $build_dir/5_3_eco_before.spef
+write_timing_reports $build_dir/5_3_eco_before
+write_corner_report $build_dir/5_3_eco_before.corners.rpt
+
+# Round 1: repair on the routed database's parasitics, then legalize with every cell free and route the whole
+# design again on the new global routes. Holding the unchanged cells in place (fp-6) pushed hold buffers up to
+# 148 um from their pins, and rerouting only the changed nets failed in three trials on fp-5: the router of a
+# second session read the extended path points of 1,842 untouched macro and pad pin connections back as
+# non-orthogonal wires and stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to
+# 666,205 violations.
+set before [cell_states]
+upsize_clock_buffers
+remove_fillers
+global_route -start_incremental
+repair_modes round1
+detailed_placement
+set changed [llength [changed_cells $before]]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "coastline: round 1: $changed cells new, moved or resized; $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_incremental.rpt
+route_and_antennas
+save_stage $build_dir/5_3_eco_round1.odb
+read_extracted $build_dir/5_3_eco_round1.spef
+write_timing_reports $build_dir/5_3_eco_round1
+write_corner_report $build_dir/5_3_eco_round1.corners.rpt
+
+# Round 2: repair on the new parasitics, legalize only the new and resized cells with every other cell held,
+# and route again only the nets of the cells that changed. The wires that this session's router wrote are read
+# back without the faults of a second session.
+set before [cell_states]
+upsize_clock_buffers
+remove_fillers
+global_route -start_incremental
+repair_modes round2
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,46 +211,24 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-
-# Take the wires off every net, and route the whole design again on the global routes. Rerouting only the nets
-# of changed cells failed in three trials on fp-5's routed database: the router of this second session read
-# the extended path points of 1,842 untouched macro and pad pin connections back as non-orthogonal wires and
-# stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to 666,205 violations.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-    incr changed
+set changed [changed_cells $before]
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
   }
 }
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  dict set nets [$net getName] $net
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-puts "coastline: $changed cells new, moved or resized; [dict size $nets] nets to route again"
+puts "coastline: round 2: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_incremental2.rpt
+route_and_antennas
 
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_incremental.rpt
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/5_3_eco.drc.rpt \
-  -verbose 1
-
-# Long rerouted nets can break the antenna rule again.
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  global_connect
-  detailed_route \
-    -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
-  incr antenna_rounds
-}
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 check_supplies
 save_stage $build_dir/5_3_eco.odb
