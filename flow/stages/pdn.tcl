@@ -156,6 +156,25 @@ proc via_array {swire x0 y0 x1 y1} {
   return $count
 }
 
+# the widest part of the interval low..high that no interval of blocked overlaps, as {low high}
+proc widest_free {low high blocked} {
+  set best [list $low $low]
+  set start $low
+  foreach interval [lsort -integer -index 0 $blocked] {
+    lassign $interval a b
+    if {$b <= $start} continue
+    if {$a >= $high} break
+    if {$a > $start && $a - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $a]
+    }
+    set start [expr {max($start, $b)}]
+  }
+  if {$high > $start && $high - $start > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $start $high]
+  }
+  return $best
+}
+
 set joined 0
 set skipped 0
 foreach name {VDD VSS} other {VSS VDD} {
@@ -206,16 +225,18 @@ foreach name {VDD VSS} other {VSS VDD} {
       }
     }
 
-    # keep 3 um from every TopMetal1 shape of the other net
-    set clear 1
+    # Keep 3 um from every TopMetal1 shape of the other net: narrow the continuation to the widest part of the
+    # stub that is that far from all of them (fp-6 skipped u_pad_vss_s1's whole connection for a VDD strap
+    # 2.2 um beside it).
     set gap [expr {3 * $um}]
+    set blocked {}
     foreach box $blockers {
-      if {[$box xMin] < $x1 + $gap && [$box xMax] > $x0 - $gap && [$box yMin] < $y1 + $gap && [$box yMax] > $y0 - $gap} {
-        set clear 0
-        break
+      if {[$box yMin] < $y1 + $gap && [$box yMax] > $y0 - $gap} {
+        lappend blocked [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
       }
     }
-    if {!$clear || $x1 - $x0 < 3 * $um} {
+    lassign [widest_free $x0 $x1 $blocked] x0 x1
+    if {$x1 - $x0 < 3 * $um} {
       incr skipped
       continue
     }
@@ -232,6 +253,100 @@ foreach name {VDD VSS} other {VSS VDD} {
 puts "coastline: $joined north and south pad connections joined to their rings, $skipped left"
 if {$joined == 0} {
   error "no pad connection joined to its ring"
+}
+
+# Give each VDD pad a connection of its own. The pads' VDD band (TopMetal1, 22 to 40 um from the pad's core
+# edge) lies behind their VSS band (TopMetal1, 2 to 20 um), so pdngen joins VSS pads directly and reaches VDD
+# only through other pads' bands: in fp-6 none of the six VDD pads had a wire of its own to the ring. The VDD
+# pad also brings its VDD pin up on TopMetal2 (23.5 to 38.5 um from its core edge, 7.5 um in from each end),
+# and its TopMetal2 obstruction ends 23.5 um from the core edge. Run a TopMetal2 stub from inside that pin over
+# the VSS band to the VDD ring: on the north and south sides it runs into the ring on the same layer; on the
+# west and east sides it crosses the TopMetal1 ring and joins it by a TopVia2 array. The stub takes the widest
+# part of the pin that keeps 3 um from every other TopMetal2 shape (TopMetal2 spacing is 2 um).
+set vdd [$block findNet VDD]
+set vdd_swire [odb::dbSWire_create $vdd ROUTED]
+set top2_shapes {}
+foreach name {VDD VSS} {
+  lappend top2_shapes {*}[net_boxes [$block findNet $name] $top2]
+}
+set vdd_rings {}
+foreach box [concat [net_boxes $vdd $top1] [net_boxes $vdd $top2]] {
+  if {[$box getWireShapeType] eq "RING"} {
+    lappend vdd_rings $box
+  }
+}
+set gap [expr {3 * $um}]
+set pad_stubs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
+  set bb [$inst getBBox]
+  if {[$bb xMax] <= [$core xMin]} {
+    set side west
+  } elseif {[$bb xMin] >= [$core xMax]} {
+    set side east
+  } elseif {[$bb yMax] <= [$core yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  # the ring of this side: the VDD ring box that runs along it
+  set ring ""
+  foreach box $vdd_rings {
+    switch $side {
+      west  { set hit [expr {[$box getDY] > [$box getDX] && [$box xMax] <= [$core xMin]}] }
+      east  { set hit [expr {[$box getDY] > [$box getDX] && [$box xMin] >= [$core xMax]}] }
+      south { set hit [expr {[$box getDX] > [$box getDY] && [$box yMax] <= [$core yMin]}] }
+      north { set hit [expr {[$box getDX] > [$box getDY] && [$box yMin] >= [$core yMax]}] }
+    }
+    if {$hit} {
+      set ring $box
+    }
+  }
+  if {$ring eq ""} {
+    error "no VDD ring on the $side side for [$inst getName]"
+  }
+  # the stub's extent across the edge: from 30 um inside the pad (inside its pin) to the ring's far edge
+  set depth [expr {30 * $um}]
+  switch $side {
+    west  { set c0 [expr {[$bb xMax] - $depth}]; set c1 [$ring xMax]; set a0 [$bb yMin]; set a1 [$bb yMax] }
+    east  { set c0 [$ring xMin]; set c1 [expr {[$bb xMin] + $depth}]; set a0 [$bb yMin]; set a1 [$bb yMax] }
+    south { set c0 [expr {[$bb yMax] - $depth}]; set c1 [$ring yMax]; set a0 [$bb xMin]; set a1 [$bb xMax] }
+    north { set c0 [$ring yMin]; set c1 [expr {[$bb yMin] + $depth}]; set a0 [$bb xMin]; set a1 [$bb xMax] }
+  }
+  set a0 [expr {$a0 + round(7.5 * $um)}]
+  set a1 [expr {$a1 - round(7.5 * $um)}]
+  # other TopMetal2 shapes near the stub, as intervals along the edge
+  set blocked {}
+  foreach box $top2_shapes {
+    if {$box eq $ring} continue
+    if {$side in {west east}} {
+      set across [list [$box xMin] [$box xMax]]
+      set along [list [$box yMin] [$box yMax]]
+    } else {
+      set across [list [$box yMin] [$box yMax]]
+      set along [list [$box xMin] [$box xMax]]
+    }
+    if {[lindex $across 0] < $c1 + $gap && [lindex $across 1] > $c0 - $gap} {
+      lappend blocked [list [expr {[lindex $along 0] - $gap}] [expr {[lindex $along 1] + $gap}]]
+    }
+  }
+  lassign [widest_free $a0 $a1 $blocked] s0 s1
+  if {$s1 - $s0 < 5 * $um} {
+    error "[$inst getName]: no 5 um wide TopMetal2 path from its VDD pin to the ring"
+  }
+  if {$side in {west east}} {
+    lappend top2_shapes [odb::dbSBox_create $vdd_swire $top2 $c0 $s0 $c1 $s1 STRIPE]
+    set stub_cuts [via_array $vdd_swire [$ring xMin] $s0 [$ring xMax] $s1]
+  } else {
+    lappend top2_shapes [odb::dbSBox_create $vdd_swire $top2 $s0 $c0 $s1 $c1 STRIPE]
+    set stub_cuts 0
+  }
+  puts [format "coastline: %s (%s) joined to the VDD ring by a %.2f um TopMetal2 stub, %d TopVia2 cuts" \
+    [$inst getName] $side [expr {double($s1 - $s0) / $um}] $stub_cuts]
+  incr pad_stubs
+}
+if {$pad_stubs != 6} {
+  error "$pad_stubs VDD pads joined to the ring, 6 expected"
 }
 
 # check both rails and every supply pin
