@@ -37,6 +37,31 @@ set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -location [list $repeater_x $repeater_y] \
   -buffer_name u_clk_trunk_repeater -net_name clk_trunk
 
+# Buffer every clock gate's output at the gate. The kit's gates have one strength (lgcp_1, slgcp_1), and the
+# tree builder puts a gated tree's root buffer at the middle of its sinks: in fp-6, 18 gates drove 200 to 480 um
+# of wire to their roots, and u_gate_coef gave its root a slew of 2.35 ns at the slow corner.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_*lgcp_1" [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < 50 * $units} continue
+  set gate_box [$inst getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {[$gate_box xMax] / double($units)}] [expr {[$gate_box yMin] / double($units)}]] \
+    -buffer_name u_clock_gate_buffer -net_name clock_gate_buffer
+  incr gate_buffers
+}
+puts "coastline: $gate_buffers clock gate outputs buffered at the gate"
+
 # Keep every clock buffer within the fanout limit of 8.
 source [file join [file dirname [info script]] balance.tcl]
 set splits [split_clock_fanout sg13g2_buf_8 8]
