@@ -140,6 +140,15 @@ found the output-port registers 2.72 ns before the mean in ``shift``. On
 which then takes 4 cells toward 4.47 ns, beside 3 for the ADC mux and 4 for
 the SPI mux.
 
+The tree builder places a gated tree's root buffer at the middle of the
+gate's sinks, and the placer leaves the gate by its enable logic. In run
+``fp-6``, 18 gates drove 200 to 480 um of wire to their root buffers, and
+``u_gate_coef`` gave its root a slew of 2.35 ns at the slow corner, which
+clocked the coefficient store's window registers 4.08 ns after the register
+mean. Each gate whose output net spans 50 um or more therefore gets a
+``sg13g2_buf_16`` next to it, ahead of balancing, so the weak gate drives
+only a few microns and the buffer drives the wire to the root.
+
 The tree builder gave six gated trees a root buffer with 16 branches,
 against the fanout limit of 8 that Liberty and the SDC set. Before
 balancing, ``split_clock_fanout`` puts every clock buffer's loads, sorted

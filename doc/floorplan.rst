@@ -274,10 +274,28 @@ reached the grid only through the pad ring's own supply bands. The stage
 continues each of those connections on TopMetal1 from its end to the far
 edge of its own ring, crossing the outer ring on the other layer, with
 TopVia2 arrays onto the connection and onto the ring. It keeps 3 um from
-every TopMetal1 shape of the other net and skips a connection that cannot;
-in run ``fp-3`` it joined 86 connections and skipped 19. The east and west
-connections cross the rings' TopMetal1 sides on TopMetal2 and reach their
-rings as drawn.
+every TopMetal1 shape of the other net by narrowing the continuation to the
+widest part that is clear, and skips a connection only when less than 3 um
+is left. On ``fp-6``'s scan database it joins 97 connections and skips 8
+(86 and 19 when any blocked connection was skipped, which left
+``u_pad_vss_s1`` 20 um short of its ring). The east and west connections
+cross the rings' TopMetal1 sides on TopMetal2 and reach their rings as
+drawn.
+
+Every pad cell carries its VSS band (TopMetal1, 2 to 20 um from the cell's
+core edge) in front of its VDD band (22 to 40 um), so ``pdngen`` joins the
+VSS pads directly and reaches VDD only through the bands of whichever pads
+it picks. In ``fp-6`` none of the six VDD pads had a wire of its own to the
+ring, and their current reached the ring through neighbouring pad cells.
+The VDD pad (``sg13g2_IOPadVdd``) also brings its VDD pin up on TopMetal2
+(23.5 to 38.5 um from the core edge, 7.5 um in from each end), where its
+TopMetal2 obstruction ends. The stage runs a TopMetal2 stub from inside that
+pin over the VSS band to the VDD ring, into the ring on the north and south
+sides and onto it by a TopVia2 array on the west and east sides. The stub
+takes the widest part of the pin that keeps 3 um from every other TopMetal2
+shape. On ``fp-6``'s scan database the stubs are 29.5 um wide on the north,
+south and east pads and 17.4 and 18.2 um on the two west pads, where a VSS
+connection of ``pdngen`` crosses the pin.
 
 Where a connection crosses a TopMetal1 strap or a ring corner, ``pdngen``
 has already put its own TopVia2 arrays, at another pitch. The kit's deck
