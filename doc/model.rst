@@ -173,7 +173,7 @@ Case     Preset  Frames Records Values Word 0 Preload Input
 ======== ======= ====== ======= ====== ====== ======= ===========================================================
 stream   no      200    53      53     53     0       broadband noise with two circular waves
 preset7  2049448 26     18      1      8      240     octave-7 window end of voice 3 in frame 24
-workload 6145844 160    115     31     98     0       broadband full-rate input, octave-7 window end in frame 140
+workload 6145844 160    115     89     115    1512    broadband full-rate input, octave-7 window end in frame 140
 clip     no      200    53      53     53     0       clipped full-scale squares, shifts lowered by two
 edges    no      292    104     104    104    0       zero input, linear wave, circular wave
 dense    5898323 34     28      0      12     0       densest 32-frame stretch at six voices
@@ -196,6 +196,13 @@ and octave 6 (samples ``2n - 10`` to ``2n``) and the nine sums of scale
 before the octave-7 frame, which is after the last octave-6 sample that the
 half-band needs, so the final sample of the window is built from preloaded
 words only.
+
+In ``workload`` the 63 delay-line words ahead of each octave's first sample
+of the run are preloaded on all three axes, which is every word that the
+run's lane passes and first half-band outputs read from before the run. They
+hold Gaussian noise with a standard deviation of 13,000, clipped to full
+scale. The smoothing words are not preloaded, so the 26 records whose windows
+began before the preset are not predictable.
 
 Case files
 ----------
@@ -245,8 +252,14 @@ saturation, the packing of 200 random records and of the zero and linear
 cases, and the queue peaks above. It also recomputes every record of a
 200-frame run from reset with whole-signal arrays and plain 64-tap
 convolutions and requires the frame-by-frame model to give the same words.
+Last, it runs the committed ``workload`` case from zero-filled memories and
+requires every one of the ``8 x VOICES`` scales to have a lane result other
+than zero in frames 0 to ``N - 3``, the frames that finish inside the
+sign-off power window.
+``--workload FOLDER`` checks another case folder.
 
 To see it fail, add ``--break half-band`` (the centre weight becomes 32767),
-``--break morlet`` (the taps are centred on 31 instead of 31.5) or
-``--break shift`` (every shift is two too small). Each of these prints
+``--break morlet`` (the taps are centred on 31 instead of 31.5),
+``--break shift`` (every shift is two too small) or ``--break preload`` (the
+workload case is run without its preload). Each of these prints
 ``FAIL`` lines and exits with 1.

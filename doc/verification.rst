@@ -84,9 +84,11 @@ Bit  Comparison
 Runs
 ----
 
-Run times are wall-clock seconds of the Verilator build on one thread.
-All twelve runs together take about 23 s, measured under the sign-off command
-with two runs in parallel.
+Run times are the wall-clock seconds that the Verilator build reports on one
+thread, in the bench check of ``signoff run signoff/coastline.toml --only
+lock,design,bench,coverage`` pinned to two CPUs. All twelve runs together take
+about 16 s there. The preload of ``workload`` (1,512 writes) takes most of its
+time.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +100,8 @@ with two runs in parallel.
      - Time
    * - ``workload``
      - Case ``workload``: 160 frames of broadband input on three axes from a
-       preset, so that every scale's smoothing window is active. Reads
+       preset, with preloaded delay lines, so that every scale's smoothing
+       window is active and every scale's products switch. Reads
        ``OCC[0..8]`` and prints ``FIGURE cycles_per_sample N`` with the
        largest. Fails when N exceeds 480, when any counter is 0, when the
        lane array shows fewer than six passes of 64 cycles, or on any
@@ -106,7 +109,7 @@ with two runs in parallel.
        ones or all zeros, and expects it to read 0 while ``OCC[u-1]`` keeps
        its value. Checks the power window (see below).
      - D1, D3, D10, throughput figure and power activity
-     - 3.0 s
+     - 6.5 s
    * - ``stream``
      - Case ``stream``: 200 frames from reset, every record against the
        model. While the frames arrive, each octave-0 record gives the
@@ -116,7 +119,7 @@ with two runs in parallel.
        number. Fails on a level above 256 words, and when fewer than 24 of
        these reads are followed by their record at the predicted time.
      - D1, D9, arithmetic, ``FIFO_LEVEL``
-     - 3.2 s
+     - 1.1 s
    * - ``registers``
      - Reset value of every register and of ten unlisted numbers. Write and
        read-back of every writable field, unused bits, read-only registers
@@ -130,7 +133,7 @@ with two runs in parallel.
        Writes and reads cut by ``spi_cs_n`` after every edge from 1 to 63,
        each followed by a whole read, and seven other command bytes.
      - D4, chip select
-     - 3.4 s
+     - 1.5 s
    * - ``resets``
      - ``rst_n`` pulsed for 200 ns during streaming and a transfer, released
        in each of eight core cycles around an ADC handoff and asserted in
@@ -146,7 +149,7 @@ with two runs in parallel.
        after ``rst_n``. A transfer cut by ``spi_cs_n`` in mid-traffic.
        ``+trials`` sets the number of handshake positions.
      - D5, D9, each reset alone and together
-     - 1.2 s
+     - 0.7 s
    * - ``halt``
      - Clears ``RUN`` while records flow, waits for ``HALTED``, reads a
        window word and checks that ``COUNT`` stays still while frames are
@@ -154,12 +157,12 @@ with two runs in parallel.
        at least 78 frames after the halt, so no window spans it. A
        ``PRESET`` while halted must bring records back at once.
      - halt and resume
-     - 0.6 s
+     - 0.2 s
    * - ``preset7``
      - Case ``preset7`` with preloaded delay lines. The first octave-7
        record must arrive within 50,000 core cycles of the ``PRESET`` write.
      - preset, octave 7
-     - 3.2 s
+     - 1.4 s
    * - ``mbist``
      - ``bist_en`` high through ``rst_n``. ``STATUS.MBIST_MODE``, the window
        refused, ``scan_out[0]`` within 29,440 to 50,000 core cycles,
@@ -172,19 +175,19 @@ with two runs in parallel.
        The macro models check that ``A_MEN`` and ``A_BIST_MEN`` are low on
        the edges around every ``A_BIST_EN`` change.
      - D6, MBIST diagnosis of CF0
-     - 3.2 s
+     - 1.3 s
    * - ``mbist_fault``
      - Bit 13 of OF word 90 stuck at 1 through ``+stuck=256x32``. Expects
        ``scan_out[1]`` high and ``MBIST_STAT`` with macro 8, address 90,
        element 1, and the syndrome in ``MBIST_SYN0``.
      - D6, MBIST diagnosis
-     - 0.3 s
+     - 0.1 s
    * - ``mbist_fault`` (SM1)
      - Bit 7 of SM1 word 201 stuck at 0 through ``+stuck=256x64
        +stuck_turn=8``, with SM0 fault-free. Expects ``scan_out[1]`` high
        and ``MBIST_STAT`` with macro 7, address 201, element 2.
      - D6, MBIST diagnosis of SM1
-     - 0.4 s
+     - 0.2 s
    * - ``clip``
      - Case ``clip``: full-scale square waves, against the model. Every
        case run also compares ``SATURATION`` and ``FLAGS`` bit 9 with the
@@ -192,16 +195,16 @@ with two runs in parallel.
        the real and the imaginary part of voices 2 and 3 saturate, so a flag
        that ignored one part would not be caught.
      - D7, lane saturation
-     - 1.9 s
+     - 1.1 s
    * - ``edges``
      - Case ``edges``: zero, linear and circular inputs, against the model.
      - D8
-     - 3.0 s
+     - 1.3 s
    * - ``dense``
      - Case ``dense``: preset to the densest stretch of window ends. Fails on
        the eigen overrun flag, which marks a dropped matrix.
      - D2
-     - 2.0 s
+     - 0.8 s
 
 Finding D11 (output FIFO placement) is covered by the floorplan check, not
 by simulation.
@@ -257,16 +260,33 @@ The sign-off ``power`` and ``ir`` checks take the activity of the
 ``workload`` run between its two figures ``workload_start_ns`` and
 ``workload_end_ns``, which ``[power]`` in ``signoff/coastline.toml`` names as
 ``from_ns`` and ``to_ns``. The bench prints the first when ``RUN`` has been
-set, after the coefficients and ``PRESET`` are written, and the second at the
-handoff of the last of the case's 160 frames. The reset, the register set-up
-and the drain are therefore outside the window. In the bench run of this
-page the window is 1,681,935 to 2,345,495 ns.
+set, after the coefficients, the preload and ``PRESET`` are written, and the
+second at the handoff of the last of the case's 160 frames. The reset, the
+register set-up, the preload and the drain are therefore outside the window.
+In the bench run of ``signoff run signoff/coastline.toml --only
+lock,design,bench,coverage`` on the preloaded case the window is 10,375,935
+to 11,039,469 ns. The 1,512 preload writes move its start by 8.7 ms against
+the case without a preload, and its length is 663,534 ns (663,560 ns without
+the preload).
 
 The case is full-scale broadband noise on three axes, with noise held over
 ``2^o`` samples for every octave and one circular wave. It starts from
 ``PRESET`` 6,145,844, which sets every valid count to 64 and arms every scale,
 so every lane pass is full and every smoothing window is open from the first
-frame. Octave ``o`` receives a sample in the frames with
+frame.
+
+The simulated SRAMs start at zero, and octave ``o`` receives only
+about ``160 / 2^o`` samples in the run, so most taps of the deep octaves'
+64-sample windows would be zero. The case therefore preloads the 63
+delay-line words ahead of each octave's first sample of the run, on every
+axis, before ``PRESET`` is written. These 1,512 words are every tap that a
+lane pass of the window reads from before the run, and every half-band input
+of the first samples. They hold Gaussian noise with a standard deviation of
+13,000, clipped to full scale, with random fraction bits in octaves 1 to 7.
+The smoothing words are not preloaded, so the 26 records whose windows began
+before ``PRESET`` still have only their headers checked.
+
+Octave ``o`` receives a sample in the frames with
 ``c mod 2^o = 2^(o-1)``, so any 128 consecutive frames give every octave a
 sample. Each sample is filtered by one lane pass per axis for all six voices,
 and each voice's products are added to that scale's sums. The bench counts
@@ -295,24 +315,29 @@ The run fails unless all of the following hold:
   frames finish inside the window.
 * The delay-line words of each octave's last sample in the window (three
   axes) read differently through the memory window after the drain than
-  before ``RUN``, and hold the ADC sample (octave 0) or the half-band output
-  that the bench computes from the parent octave's words.
+  after the reset (before the preload), and hold the ADC sample (octave 0)
+  or the half-band output that the bench computes from the parent octave's
+  words. The compare with the expected word is what catches a word left at
+  its preloaded value.
 * ``FLAGS`` shows no overrun, every ``OCC`` counter is above 0 and the 115
   records arrive in order and agree with the model.
 
-With a copy of the RTL whose decimator is never started on octave 7, every
-other check of the run passed and this one failed with ``octave 7 axis 0:
-delay-line word 271 of frame 140 reads 44748da2, expected fffffeeb``.
+With the case as it was before the preload and a copy of the RTL whose
+decimator is never started on octave 7, every other check of the run passed
+and this one failed with ``octave 7 axis 0: delay-line word 271 of frame 140
+reads 44748da2, expected fffffeeb``. That experiment has not been repeated
+on the preloaded case.
 
-Note that the simulated SRAMs start at zero (the bench reads 0 from each of
-those delay-line words before the run), and that octave ``o`` receives only
-about ``160 / 2^o`` samples in the run. Most taps of the 64-sample windows of
-the deep octaves are therefore zero. The model run on the case with zero-filled
-memory gives only zero products to 23 of the 48 scales (voice 5 of octave 3,
-voices 2 to 5 of octave 4 and every voice of octaves 5 to 7). Their passes and
-updates still run, with their memory reads, writes and clocks, but their
-multipliers and adders do not switch, so the workload's power is an estimate
-that is low by the datapath activity of those scales.
+``python3 model/check_model.py`` runs the committed case through the model
+from zero-filled memories, as the bench's SRAM models start, and fails unless
+each of the 48 scales has a lane result other than zero in frames 0 to 157.
+With the preload every sample of every scale in the window has one. Without
+it (``--break preload``, or the case before the preload) 23 scales have only
+zero products: voice 5 of octave 3, voices 2 to 5 of octave 4 and every voice
+of octaves 5 to 7. Their passes still ran, with their memory reads, writes
+and clocks, but their multipliers and adders did not switch. The power
+figures in ``doc/integration.rst`` were taken on that case, so they are
+estimates on the low side. They have not been rerun on the preloaded case.
 
 ``scripts/check_power.py`` takes the workload's ``power_mw`` from
 ``report.json`` as the peak power unless ``--peak-mw`` gives a higher one.

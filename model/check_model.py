@@ -17,6 +17,9 @@ import coastline_model as model
 import morlet
 import schedule
 
+HERE = os.path.dirname(os.path.abspath(__file__))
+WORKLOAD = os.path.join(HERE, "..", "tests", "cases", "workload")
+
 failures = []
 
 
@@ -189,10 +192,78 @@ def schedule_peaks():
         check(top == expected, f"{voices} voices, stagger (v+3o) mod 16 peaks at {top} waiting")
 
 
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in (raw.strip() for raw in handle) if line and not line.startswith("//")]
+
+
+class ProductCounter(model.Chip):
+    def __init__(self, voices, window):
+        super().__init__(voices, "zero")
+        self.window = window
+        self.frames = 0
+        self.active = np.zeros((model.OCTAVES, voices), dtype=np.int64)
+
+    def smooth(self, octave, index, full, lanes, count):
+        if self.frames < self.window:
+            for voice in range(self.voices):
+                if any(part != 0 for results, _ in lanes for part in results[voice]):
+                    self.active[octave, voice] += 1
+        return super().smooth(octave, index, full, lanes, count)
+
+    def frame(self, sample):
+        records = super().frame(sample)
+        self.frames += 1
+        return records
+
+
+def workload_scales(folder, drop_preload):
+    # Run the workload case from zero-filled memories, as the testbench's
+    # SRAM models start, and count the samples of frames 0 to N-3 (the power
+    # window) whose lane results are not all zero
+    shown = os.path.relpath(folder)
+    shown = folder if shown.startswith("..") else shown
+    print(f"workload products per scale, {shown}{', preload dropped' if drop_preload else ''}")
+    try:
+        params = read_hex(os.path.join(folder, "params.hex"))
+        coefficients = read_hex(os.path.join(folder, "coef.hex"))
+        shifts = read_hex(os.path.join(folder, "shift.hex"))
+        samples = [tuple(model.signed(word >> shift, 16) for shift in (32, 16, 0))
+                   for word in read_hex(os.path.join(folder, "adc.hex"))]
+        preload = [(word >> 32, word & 0xFFFFFFFF) for word in read_hex(os.path.join(folder, "preload.hex"))]
+        frames, preset_used, preset, _, preload_words, voices = params[:6]
+    except (OSError, ValueError) as error:
+        check(False, f"workload case cannot be read: {error}")
+        return
+    check(len(samples) == frames and len(preload) == preload_words and len(coefficients) == 2 * model.CF_WORDS,
+          f"case files hold {frames} frames and {preload_words} preload words")
+    if drop_preload:
+        preload = []
+
+    chip = ProductCounter(voices, frames - 2)
+    chip.load_coefficients(coefficients[:model.CF_WORDS], coefficients[model.CF_WORDS:])
+    chip.set_shifts(shifts)
+    for address, data in preload:
+        chip.window_write(address, data)
+    if preset_used:
+        chip.preset(preset)
+    chip.run(samples)
+
+    silent = [(octave, voice) for octave in range(model.OCTAVES) for voice in range(voices)
+              if chip.active[octave, voice] == 0]
+    for octave in range(model.OCTAVES):
+        counts = " ".join(f"{int(value):3d}" for value in chip.active[octave])
+        print(f"    octave {octave}: samples with products per voice {counts}")
+    scales = model.OCTAVES * voices
+    check(not silent, f"{scales - len(silent)} of {scales} scales have non-zero products in frames 0 to {frames - 3}"
+                      + (f", silent: {' '.join(f'{octave}.{voice}' for octave, voice in silent)}" if silent else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-check of the reference model")
-    parser.add_argument("--break", dest="broken", choices=("half-band", "morlet", "shift"),
+    parser.add_argument("--break", dest="broken", choices=("half-band", "morlet", "shift", "preload"),
                         help="corrupt one input to see the check fail")
+    parser.add_argument("--workload", default=WORKLOAD, help="workload case folder")
     args = parser.parse_args()
 
     if args.broken == "half-band":
@@ -209,6 +280,7 @@ def main():
     record_round_trip()
     direct_recompute()
     schedule_peaks()
+    workload_scales(os.path.abspath(args.workload), args.broken == "preload")
 
     if failures:
         print(f"FAIL {len(failures)} checks failed")

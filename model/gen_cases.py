@@ -255,8 +255,25 @@ def workload_case(voices):
     rng = np.random.default_rng(3)
     signal = broadband(frames, rng, 9000.0) + multirate(frames, rng, 3000.0)
     signal += circular(frames, octave_frequency(0, 4, voices), 4000.0, 70.0, 20.0)
-    return Case("workload", voices, full_scale(signal), preset=preset,
-                purpose=f"preset {preset}, broadband full-rate input on three axes")
+
+    # Fill the 63 delay-line words before each octave's first sample of the
+    # run with noise. The deep octaves get only a few samples in the run, and
+    # zero-filled taps would leave their multipliers idle in the power window.
+    history = np.random.default_rng(30)
+    preload = []
+    for octave in range(model.OCTAVES):
+        first = next(frame for frame in range(frames)
+                     if octave == 0 or model.other_octave(preset + frame) == octave)
+        start = model.sample_index(octave, preset + first)
+        values = np.clip(history.normal(0.0, 13000.0, size=(model.TAPS - 1, model.AXES)), -32768.0, 32767.0)
+        for n, vector in zip(range(start - model.TAPS + 1, start), values):
+            for axis in range(model.AXES):
+                word = int(vector[axis]) << 16 if octave == 0 else int(round(vector[axis] * 65536.0))
+                preload.append((model.dl_address(octave, axis, n), word & 0xFFFFFFFF))
+
+    return Case("workload", voices, full_scale(signal), preset=preset, preload=preload,
+                purpose=f"preset {preset}, broadband full-rate input on three axes, "
+                        "delay lines of every octave preloaded")
 
 
 def dense_case(voices):
