@@ -2,7 +2,8 @@
 
 # Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
 # from the routed wires (OpenRCX and the platform's rules), in two rounds:
-#   1. repair every mode on the routed database's parasitics, legalize, and route the whole design again;
+#   1. repair every mode on the routed database's parasitics, legalize the new and resized cells, and route
+#      the whole design again;
 #   2. extract the new wires, repair again, legalize only the new and resized cells, and route again only the
 #      nets of the cells that changed, in the same session.
 # The stage reads and writes databases of its own, so that the routed database stays as it was.
@@ -59,6 +60,24 @@ proc changed_cells {before} {
     }
   }
   return $changed
+}
+
+# Legalize only the new and resized cells, with every other cell held, so that the global routes of the
+# unchanged nets stay valid. With every cell free (a trial on fp-6), legalization moved 6,522 cells and the
+# incremental global routing of their nets ran for 40 minutes without finishing.
+proc legalize_changed {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Upsize the clock buffers whose routed nets give a register clock pin more than 0.2 ns of slew at the slow
@@ -164,18 +183,18 @@ read_extracted $build_dir/5_3_eco_before.spef
 write_timing_reports $build_dir/5_3_eco_before
 write_corner_report $build_dir/5_3_eco_before.corners.rpt
 
-# Round 1: repair on the routed database's parasitics, then legalize with every cell free and route the whole
-# design again on the new global routes. Holding the unchanged cells in place (fp-6) pushed hold buffers up to
-# 148 um from their pins, and rerouting only the changed nets failed in three trials on fp-5: the router of a
-# second session read the extended path points of 1,842 untouched macro and pad pin connections back as
+# Round 1: repair on the routed database's parasitics, legalize the new and resized cells, and route the whole
+# design again on the global routes. Rerouting only the changed nets failed in three trials on fp-5: the router
+# of a second session read the extended path points of 1,842 untouched macro and pad pin connections back as
 # non-orthogonal wires and stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to
-# 666,205 violations.
+# 666,205 violations. Held neighbours push some new cells far from their pins (hold buffers up to 148 um in
+# fp-6), which round 2 repairs on the new parasitics.
 set before [cell_states]
 upsize_clock_buffers
 remove_fillers
 global_route -start_incremental
 repair_modes round1
-detailed_placement
+legalize_changed $before
 set changed [llength [changed_cells $before]]
 set rerouted 0
 foreach net [$block getNets] {
@@ -199,18 +218,7 @@ upsize_clock_buffers
 remove_fillers
 global_route -start_incremental
 repair_modes round2
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 set changed [changed_cells $before]
 set nets [dict create]
 foreach inst $changed {
