@@ -413,3 +413,40 @@ had not finished when this record was written.
 A replay of the ECO on ``5_2_route.odb`` without its repairs, through one
 detailed route (two iterations), kept the trunk's special wiring, so its
 loss comes with the repairs or with the antenna rounds that follow.
+
+Cause of the trunk loss
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A probe that printed the trunk nets' state after every command of the ECO
+stage, run on ``fp-6``'s routed database, found the special shapes gone
+right after the stage's first ``extract_parasitics``: OpenRCX takes the
+special wiring off the nets that it extracts (both nets went from 1
+special wire to none, while their plain wire stayed). A second session that
+only cleared the nets' special flag before extracting lost them the same
+way. The replays above had read the stage's parasitics from its SPEF file
+instead of extracting, which is why they kept the wiring. The detailed
+routing that followed then took the plain wire of a special net with no
+special shapes. ``flow/stages/special.tcl`` now records the special shapes
+of every special signal net before each extraction and draws them again
+after it; on ``fp-6``'s routed database all 29 shapes come back unchanged.
+
+Clock gates far from their trees
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The own clock check's worst register of ``fp-6``, the coefficient store's
+``window_addr[2]`` at 4.08 ns after the mean, is clocked through
+``u_gate_coef``, whose ``sg13g2_lgcp_1`` drove 0.374 pF with a 2.35 ns slew
+to a root buffer 362 um away, and then through two balancing delay cells
+that the legalizer had put 276 um from their pins::
+
+   2  0.374  2.353  1.563  11.358 ^ u_core.u_gate_coef.u_cell/GCLK (sg13g2_lgcp_1)
+   ...
+   1  0.171  1.077  0.867  13.959 ^ u_clock_delay_42925446/X (sg13g2_dlygate4sd1_1)
+   1  0.180  1.130  1.172  15.131 ^ u_clock_delay_58125598/X (sg13g2_dlygate4sd1_1)
+
+On ``fp-6``'s clock tree 22 gates and delay cells drove more than 100 um of
+clock wire, 18 of them clock gates. The clock tree stage now puts a
+``sg13g2_buf_16`` beside every gate whose output net spans 50 um or more:
+19 gates in ``fp-7``, after which 3 clock nets of a gate or delay cell span
+more than 100 um, all three behind delay cells that the legalizer moved
+280 um down past the coefficient stores. Those three are not fixed.
