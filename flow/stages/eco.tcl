@@ -203,7 +203,9 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "coastline: round 1: $changed cells new, moved or resized; $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_incremental.rpt
+# Allow the overflow that the new cells bring, as the global-route stage does, and leave it to detailed
+# routing: without it the incremental routing of fp-7 stopped with GRT-0232.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental.rpt
 route_and_antennas
 save_stage $build_dir/5_3_eco_round1.odb
 read_extracted $build_dir/5_3_eco_round1.spef
@@ -234,7 +236,7 @@ dict for {name net} $nets {
   }
 }
 puts "coastline: round 2: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_incremental2.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental2.rpt
 route_and_antennas
 
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
