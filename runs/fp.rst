@@ -450,3 +450,84 @@ clock wire, 18 of them clock gates. The clock tree stage now puts a
 19 gates in ``fp-7``, after which 3 clock nets of a gate or delay cell span
 more than 100 um, all three behind delay cells that the legalizer moved
 280 um down past the coefficient stores. Those three are not fixed.
+
+fp-6e: the two-round ECO on fp-6's routed database
+--------------------------------------------------
+
+Run ``fp-6e`` is ``fp-6``'s routed database (the flow of commit ``1149a8b``
+through ``5_2_route.odb``) taken through the ECO stage of commit
+``e147dee``, the final stage and the GDS, at 8 threads on CPUs 0 to 7. The
+stage keeps the trunk's special shapes through every extraction, holds
+unchanged cells during legalization, keeps hold repair off the endpoints of
+the divided and forwarded clocks, repairs slew and load again after hold,
+and repairs a second time on the parasitics of its own reroute, rerouting
+only the changed cells' nets in the same session. It took 71 minutes.
+
+A first attempt with every cell free during legalization moved 6,522 cells,
+and its incremental global routing then ran 40 minutes in maze routing
+without finishing; it was stopped.
+
+============================== ========= ========= ========= =========
+Point (extracted, this stage)  Setup     Hold      Hold      Cells
+                               slow (ns) slow (ns) fast (ns) changed
+============================== ========= ========= ========= =========
+routed database                -1.360    -2.995    -1.814    --
+round 1 repaired               +0.057    +0.051    +0.050    2,431
+round 1 routed, extracted      -1.268    -0.187    -0.119    --
+round 2 repaired               +0.051    +0.052    +0.046    173
+round 2 routed, extracted      -1.256    -0.049    -0.007    --
+============================== ========= ========= ========= =========
+
+Round 1 put in 2,196 hold buffers in ``func`` and 60 in ``shift``; its
+reroute of all 92,689 nets went from 30,428 violations to none in five
+passes, and the antenna rounds repaired 87 nets. Round 2 rerouted 352
+nets (4,243 violations to none) and 15 antenna nets. The guard kept the
+fast corner's phantom misses on the output-port registers out of hold
+repair (fast hold +0.05 ns after repair, against -1.58 ns left in
+``fp-6``). The setup misses after each reroute are the reset enables of the
+lane clock gates and reset recovery in the coefficient store, whose
+repaired nets grew once routed::
+
+   4  0.13  0.43  0.45   7.56 ^ place16072/X (sg13g2_buf_2)
+   2  0.24  0.77  0.75   8.31 ^ wire28267/X (sg13g2_buf_2)
+   8  0.33  2.09  1.73  10.04 ^ fanout30616/X (sg13g2_buf_1)
+               2.14  0.25  10.28 ^ u_core.gen_lane[3].u_gate_lane.u_cell/GATE (sg13g2_lgcp_1)
+
+The lane gates' clock arrives at 1.03 ns and the reset synchronizer's at
+4.14 ns, so the gating check of these enables has 5.6 ns, and a repair
+buffer that the estimate sized for a short net (``fanout30616``, a
+``buf_1``) drove 0.33 pF once routed. A further round in a new session is
+not possible: on ``fp-6e``'s ECO database, a third round (a stage of its own,
+tried and not committed) repaired 39 cells and its detailed routing then
+stopped with DRT-1010 on wires of the earlier session, as the trials on
+``fp-5`` did. More rounds must run inside the ECO session.
+
+The final database of ``fp-6e`` has the trunk's special shapes, and
+sign-off's ``routing`` passes on them, but OpenRCX extracts no special net,
+so ``parasitics`` found none on the two trunk nets. The final stage of
+commit ``777098d`` now draws the trunk as plain wiring with the
+``clock_trunk`` rule from its special shapes and clears the special flag;
+on ``fp-6e``'s ECO database OpenRCX then gives ``core_clk`` an RC tree from
+the repeater to both of its loads.
+
+fp-7: VDD pad stubs, clock gate buffers, workload
+-------------------------------------------------
+
+Run ``fp-7`` is the flow from an empty folder at 8 threads on CPUs 7 to 14:
+commit ``8346dd4`` (VDD pad stubs and narrowed pad joins) through
+placement and commit ``6a2a872`` (clock gate output buffers) from the clock
+tree on. The grid stage joined 97 north and south pad connections and
+skipped 8, and gave each of the six VDD pads its own TopMetal2 stub (29.5 um
+on the north, south and east pads, 17.4 and 18.2 um on the two west pads).
+The clock tree stage buffered 19 gate outputs. Global routing ended with no
+overflow, and detailed routing with no violation and no antenna net
+(5,597,394 um of wire, 678,447 vias).
+
+The ECO stage of ``fp-7`` did not finish. With the stage of ``e147dee``,
+the incremental global routing of round 1 stopped with GRT-0232 (congestion
+too high). With overflow allowed (``7dd90e2``), round 1 routed the design
+to no violation, but the detailed routing after its first antenna repair
+stopped with DRT-0352 (congested input guides): the global router marks
+the guides of a congested routing as unusable unless overflow is allowed in
+that same call, and ``repair_antennas`` routes its diode nets again without
+it. There is therefore no ECO database of ``fp-7``.
