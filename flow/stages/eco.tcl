@@ -169,7 +169,9 @@ proc route_and_antennas {} {
   set antenna_rounds 0
   while {[check_antennas] > 0 && $antenna_rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    # Keep the diode nets' new global routes usable where the ECO's global routing left overflow: without
+    # -allow_congestion, fp-7's next detailed routing refused the guides (DRT-0352).
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_placement
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
