@@ -60,6 +60,8 @@ fp-3      2026-12-23 GDS, whole sign-off run      -0.96     -11.48    -2.10    0
 fp-4      2026-12-23 detailed route, final        -0.97     -12.00    -1.99    0           0      --            --      --
 fp-5      2026-12-23 GDS, partial sign-off        -0.50     -4.79     -1.59    0           0      --            --      --
 fp-6      2026-12-23 ECO, GDS, sign-off           -0.45     -3.85     -2.12    0           0      --            --      --
+fp-6e     2026-12-24 ECO, GDS, partial sign-off   -0.45     -3.85     -2.12    0           0      --            --      --
+fp-7      2026-12-24 ECO, GDS, partial sign-off   -0.90     -6.00     -3.13    0           0      --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -114,6 +116,12 @@ fp-5      as ``fp-4`` from an empty folder; ECO trials on its routed
 fp-6      pad-connection cuts clear of pdngen's, the data mux leg balanced,
           the trunk pre-routed, ``out_clk`` forwarded in ``shift``, the ECO
           in the chain; sign-off without its decks
+fp-6e     ``fp-6``'s routed database through the two-round ECO that keeps the
+          trunk's special shapes; its sign-off run was stopped by the
+          machine's memory limit before LVS and the decks
+fp-7      VDD pad stubs and narrowed pad joins, clock gate output buffers,
+          trunk drawn as plain wiring in the final stage, from an empty
+          folder
 ========= ======================================================================
 
 ``routed.png`` shows the final database of ``fp-6``. ``placed.png`` shows
