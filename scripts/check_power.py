@@ -729,10 +729,10 @@ def main():
         else:
             peak_mw = workload_mw
             say("  peak power is the workload's power: the testbench run 'workload' drives broadband")
-            say("  full-rate input with every scale's smoothing window active, which is the peak case of")
-            say("  the targets. It is an estimate, because the deep octaves' windows hold mostly the")
-            say("  simulated memories' zeros (doc/verification.rst, Peak power). Note that power_mw")
-            say("  averages the whole run unless [power] from_ns and to_ns set a window.")
+            say("  full-rate input with every scale's smoothing window active and the delay lines")
+            say("  preloaded, so that every scale's products switch, which is the peak case of the")
+            say("  targets (doc/verification.rst, Peak power). Note that power_mw averages the whole")
+            say("  run unless [power] from_ns and to_ns set a window.")
         if peak_mw < workload_mw:
             raise CannotCheck(f"peak power {peak_mw} mW is below the workload's {workload_mw} mW")
         scale = PEAK_SCALE * peak_mw / workload_mw
