@@ -523,11 +523,63 @@ The clock tree stage buffered 19 gate outputs. Global routing ended with no
 overflow, and detailed routing with no violation and no antenna net
 (5,597,394 um of wire, 678,447 vias).
 
-The ECO stage of ``fp-7`` did not finish. With the stage of ``e147dee``,
-the incremental global routing of round 1 stopped with GRT-0232 (congestion
-too high). With overflow allowed (``7dd90e2``), round 1 routed the design
-to no violation, but the detailed routing after its first antenna repair
-stopped with DRT-0352 (congested input guides): the global router marks
-the guides of a congested routing as unusable unless overflow is allowed in
-that same call, and ``repair_antennas`` routes its diode nets again without
-it. There is therefore no ECO database of ``fp-7``.
+The ECO stage of ``fp-7`` took three attempts, each restarted from the
+routed database. With the stage of ``e147dee``, the incremental global
+routing of round 1 stopped with GRT-0232 (congestion too high). With
+overflow allowed there (``7dd90e2``), round 1 routed the design to no
+violation, but the detailed routing after its first antenna repair stopped
+with DRT-0352 (congested input guides), because ``repair_antennas`` saved
+the diode nets' global routes without being told that overflow is allowed.
+With ``-allow_congestion`` on ``repair_antennas`` as well (``b769bce``),
+the stage finished in 95 minutes:
+
+============================== ========= ========= ========= =========
+Point (extracted, this stage)  Setup     Hold      Hold      Cells
+                               slow (ns) slow (ns) fast (ns) changed
+============================== ========= ========= ========= =========
+routed database                -0.779    -3.709    --        --
+round 1 repaired               +0.066    +0.051    -0.127    1,931
+round 1 routed, extracted      -6.877    +0.046    -0.224    --
+round 2 repaired               +0.054    +0.050    +0.050    200
+round 2 routed, extracted      -0.649    +0.049    +0.022    --
+============================== ========= ========= ========= =========
+
+Round 1 put in 1,534 hold buffers. After its reroute, 734 endpoints missed
+recovery by up to 6.88 ns, through hold buffers and ``buf_1`` fanout
+buffers on the coefficient store's reset tree that drove up to 0.39 pF once
+routed. Those hold buffers answer removal checks at the coefficient store's
+window registers, whose clock arrives 5.5 ns after the register mean,
+behind three balancing delay cells that the clock tree stage's legalizer
+put 280 um from their pins (see the clock check below). Round 2 repaired
+all of it on the extracted parasitics (46 buffers, 103 hold buffers) and
+rerouted 378 nets; the extracted result has 30 setup misses of at most
+0.65 ns, on paths from the coefficient store's window request registers.
+
+A final database of ``fp-7`` made from its routed database before the ECO
+(``fp-7`` routed, as ``fp-6pre`` was) was signed off without the decks and
+the function checks, to see the trunk and the supplies early: ``routing``,
+``parasitics`` and ``lvs`` pass on the trunk drawn as plain wiring (each
+failed only on its stale ``fp-6`` row in ``signoff/pending``), and so do
+``ir`` and ``power`` (92.40 mW over the workload window). The own supply
+check passes on it::
+
+   ok    VDD worst drop 4.15 mV (0.35%), 3.32 mV at the workload
+   ok    VSS worst drop 4.55 mV (0.38%), 3.64 mV at the workload
+   ok    u_pad_vdd_w0 (VDD, west): worst ratio 0.162 (TopVia2)
+   ok    VDD: 0 of 491486 segments over their limit, worst ratio 0.655
+   ok    VSS: 0 of 479896 segments over their limit, worst ratio 0.856
+   coastline: supply check passed
+
+The own clock check finds both trunk nets at twice the minimum width on
+every layer (0.4 um on Metal3 and Metal4) and fails on arrivals: the
+coefficient store's window registers are clocked 5.49 ns after the mean at
+the slow corner, through the three displaced delay cells::
+
+   1  0.256  1.617  1.768  12.974 ^ u_clock_delay_25125194/X (sg13g2_dlygate4sd3_1)
+   1  0.289  1.812  1.699  14.673 ^ u_clock_delay_49425437/X (sg13g2_dlygate4sd1_1)
+   1  0.189  1.189  1.343  16.016 ^ u_clock_delay_49525438/X (sg13g2_dlygate4sd1_1)
+
+Each was inserted at its clock gate's pin (about x 623, y 1791 um), just
+north of the coefficient stores, and the legalizer placed two of them at
+y 1512 um, below the next macro. The clock gate buffers worked as meant
+(the coefficient gate now drives its root in 0.17 ns).
