@@ -537,7 +537,7 @@ the stage finished in 95 minutes:
 Point (extracted, this stage)  Setup     Hold      Hold      Cells
                                slow (ns) slow (ns) fast (ns) changed
 ============================== ========= ========= ========= =========
-routed database                -0.779    -3.709    --        --
+routed database                -0.779    -3.709    -1.805    --
 round 1 repaired               +0.066    +0.051    -0.127    1,931
 round 1 routed, extracted      -6.877    +0.046    -0.224    --
 round 2 repaired               +0.054    +0.050    +0.050    200
