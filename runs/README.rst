@@ -124,7 +124,7 @@ fp-7      VDD pad stubs and narrowed pad joins, clock gate output buffers,
           folder
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-6``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-7``. ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.
