@@ -335,9 +335,10 @@ With the preload every sample of every scale in the window has one. Without
 it (``--break preload``, or the case before the preload) 23 scales have only
 zero products: voice 5 of octave 3, voices 2 to 5 of octave 4 and every voice
 of octaves 5 to 7. Their passes still ran, with their memory reads, writes
-and clocks, but their multipliers and adders did not switch. The power
-figures in ``doc/integration.rst`` were taken on that case, so they are
-estimates on the low side. They have not been rerun on the preloaded case.
+and clocks, but their multipliers and adders did not switch. On the
+preloaded case, sign-off's ``power`` reads 92.97 mW on the final database
+of run ``fp-7`` (``doc/integration.rst``), against 89.31 mW on the case
+before the preload (run ``fp-6``).
 
 ``scripts/check_power.py`` takes the workload's ``power_mw`` from
 ``report.json`` as the peak power unless ``--peak-mw`` gives a higher one.

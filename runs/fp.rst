@@ -583,3 +583,47 @@ Each was inserted at its clock gate's pin (about x 623, y 1791 um), just
 north of the coefficient stores, and the legalizer placed two of them at
 y 1512 um, below the next macro. The clock gate buffers worked as meant
 (the coefficient gate now drives its root in 0.17 ns).
+
+Sign-off of fp-7
+^^^^^^^^^^^^^^^^
+
+``signoff run`` with every layout, timing and logic check but the decks
+(``-j 11``, CPUs 0 to 10, from commit ``6e10d5e``), LVS in a run of its own
+beside it, and the own checks, on ``fp-7``'s final database and GDS::
+
+   PASS  design, size, placement, structure, antenna, crossings, equiv, grid,
+         corners, rtl, gatesim, constrained, sdc, exceptions, macros, power, ir
+   FAIL  parasitics  fail pending/*: nothing fails under the pending row coastline:parasitics
+   FAIL  routing     fail pending/*: nothing fails under the pending row coastline:routing
+   OPEN  slack   setup/func/slow: -1.0704 ns, 66 of 23946 endpoints miss
+                 recovery/func/slow: -0.40425 ns, 22 of 11243 endpoints miss
+                 recovery/shift/slow: -0.19609 ns, rst_n to ...window_take$_DFF_PN0_/RESET_B; 26 miss
+                 hold/func/slow: -0.012989 ns, 1 of 23685 endpoints miss
+   OPEN  clocks  slew/func/typ: 870.78 ps (at most 150), 67 of 11244 pins over
+   OPEN  electrical  slew/func/slow: 167 pins over, worst 7.067 ns; capacitance: 41 pins over, worst 474.1 fF
+   figures: power_mw=92.97 setup_slack_ns=-1.0704 hold_slack_ns=-0.01306 wire_length_um=5.7514e+06
+
+======================== =====================================================
+Own check                fp-7
+======================== =====================================================
+floorplan                passes
+scan shift               passes, 4 chains of 2,811 flops
+MBIST simulation         passes: clean run and stuck cells in DL2, CF1, SM0, OF
+supply                   passes: drop VDD 0.32%, VSS 0.37% at 1.25x peak
+                         (92.97 mW); no segment over the EM limit (grid
+                         Metal1 0.519 VDD, 0.763 VSS; ring 0.180; worst pad
+                         connection 0.755, TopVia2 at ``u_pad_vss_n``)
+clock                    trunk at twice the minimum width on both nets;
+                         fails on arrivals: +5.37 ns at the coefficient
+                         store's window registers, SRAM clocks up to 0.85 ns
+                         early (slow corner)
+======================== =====================================================
+
+The drop pictures of this run are ``drop-vdd-fp-7.png`` and
+``drop-vss-fp-7.png``. Against ``fp-6``, setup went from -1.15 to -1.07 ns,
+recovery from -2.39 to -0.40 ns (``shift`` from -4.89 to -0.20 ns), hold
+from -0.41 ns on 36 endpoints to -0.013 ns on one, and slew and load misses
+from 272 and 126 to 167 and 41. Clock slew at the typical corner got worse
+(737.6 to 870.8 ps).
+``signoff.csv`` still holds the figures of ``fp-3``: no whole run with
+``--record`` finished in this series.
