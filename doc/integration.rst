@@ -260,14 +260,16 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
-Total power, ``func``, workload              89.31 mW          sign-off ``power`` of ``fp-6``'s final
-                                                               database (an estimate, see below)
-Total power, ``func``, workload              89.47 mW          whole sign-off run of ``fp-3``
+Total power, ``func``, workload              92.97 mW          sign-off ``power`` of ``fp-7``'s final database
+Total power, ``func``, workload              92.40 mW          sign-off ``power`` of ``fp-7``'s routed database
+                                                               (before the ECO)
+Total power, ``func``, old workload          89.31 mW          sign-off ``power`` of ``fp-6``'s final database
 ============================================ ================= ===============================================
 
-The workload leaves 23 of the 48 scales with zero products, because the
-simulated SRAMs start at zero, so these figures are estimates on the low
-side (``doc/verification.rst``).
+The workload preloads the delay lines, so every one of the 48 scales
+switches inside the power window (``doc/verification.rst``). The ``fp-6``
+figure is from the workload before the preload, in which 23 scales had only
+zero products.
 
 Sign-off coverage
 -----------------
@@ -277,26 +279,27 @@ GDS, followed by the project's own checks of the floorplan, the clock
 trunk and arrivals, IR drop and supply EM, and the scan shift simulation.
 
 ============================================ ===============================================
-Check                                        Run ``fp-6``
+Check                                        Run ``fp-7``
 ============================================ ===============================================
-Function (bench, coverage, mutants, gatesim) all pass
+Function (bench, coverage, mutants)          pass on the committed RTL and cases (``fp-6e``,
+                                             ``make ci``); not rerun on ``fp-7``
+Gate-level simulation                        passes
 Logic (size, equiv, rtl, structure,          all pass
 crossings)
-Layout (placement, macros, grid, routing,    placement, macros, grid, antenna, power and ir
-antenna, power, ir)                          pass; routing fails on the two clock trunk nets,
-                                             open in the final database
-Decks (drc, lvs)                             lvs fails only on the two open trunk nets;
-                                             drc of the final GDS had not finished (it
-                                             passes on the routed database before the ECO)
+Layout (placement, macros, grid, routing,    all pass (routing and parasitics fail only on
+antenna, power, ir, parasitics)              their stale ``fp-6`` pending rows)
+Decks (drc, lvs)                             lvs passes; drc not run on
+                                             ``fp-7`` (it passes on ``fp-6``'s routed
+                                             database)
 Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
 constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
 Own checks                                   floorplan, scan shift, MBIST simulation and
-                                             reset simulation pass; supply and clock fail
+                                             supply pass; clock fails on arrivals
 ============================================ ===============================================
 
 The design is not signed off. The hand-off views were built and read back
-from the final database of run ``fp-5``, which has the same floorplan and
-grid but no ECO.
+from the final database of run ``fp-5``, which has the same floorplan but
+an older grid and no ECO. They have not been rebuilt from ``fp-7``.
 
 These are not covered by the sign-off or the own checks.
 

@@ -602,6 +602,8 @@ beside it, and the own checks, on ``fp-7``'s final database and GDS::
    OPEN  clocks  slew/func/typ: 870.78 ps (at most 150), 67 of 11244 pins over
    OPEN  electrical  slew/func/slow: 167 pins over, worst 7.067 ns; capacitance: 41 pins over, worst 474.1 fF
    figures: power_mw=92.97 setup_slack_ns=-1.0704 hold_slack_ns=-0.01306 wire_length_um=5.7514e+06
+   FAIL  lvs     28 of 29 items passed, 1925 s
+                 fail pending/*: nothing fails under the pending row coastline:lvs: remove the row
 
 ======================== =====================================================
 Own check                fp-7
