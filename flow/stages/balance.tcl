@@ -367,3 +367,139 @@ proc balance_clock_muxes {root_net cell tolerance} {
   }
   return $added
 }
+
+# Where a clock cell that this stage added belongs: a clock gate's buffer at the gate's output, a delay cell at
+# the pin at the end of its chain, and a buffer that splits a net's loads in the middle of them.
+proc clock_cell_target {inst} {
+  if {[string match "u_clock_gate_buffer*" [$inst getName]]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set current $inst
+  for {set hops 0} {$hops < 100} {incr hops} {
+    set loads {}
+    foreach iterm [[[$current findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![string match "u_clock_delay_*" [$next getName]]} break
+    set current $next
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+}
+
+# Move every clock cell that the legalizer left far from the pins that it serves to the nearest free sites
+# beside them. The legalizer put two cells of a delay chain in front of a coefficient-store clock gate 280 um
+# away, below the next macro, which clocked that store's window registers 5.4 ns late in fp-7 (runs/fp.rst).
+# Rows near the target are searched for the nearest gap that holds the cell, on the site grid and clear of
+# placement blockages; the cells that are moved are then legal, so the next legalization leaves them there.
+proc place_clock_cells_near_sinks {limit_um} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $units}]
+  set window [expr {100 * $units}]
+
+  # occupied intervals per row, and the rows
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set moved 0
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clock_(delay|split|gate_buffer)} [$inst getName]]} continue
+    lassign [clock_cell_target $inst] tx ty
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs([$box xMin] + $width / 2 - $tx) + abs([$box yMin] + $height / 2 - $ty)}]
+    if {$distance <= $limit} continue
+    incr far
+
+    # the nearest free gap
+    set best ""
+    set best_cost [expr {$distance}]
+    foreach row $rows {
+      lassign $row y x_min x_max site orient
+      set dy [expr {abs($y + $height / 2 - $ty)}]
+      if {$dy > $window || $dy >= $best_cost} continue
+      set intervals {}
+      if {[dict exists $occupied $y]} {
+        set intervals [lsort -integer -index 0 [dict get $occupied $y]]
+      }
+      set left $x_min
+      foreach interval [concat $intervals [list [list $x_max $x_max]]] {
+        lassign $interval start end
+        set right [expr {min($start, $x_max)}]
+        if {$right - $left >= $width} {
+          # the site-aligned position in [left, right - width] closest to the target
+          set x [expr {$tx - $width / 2}]
+          set x [expr {max($left, min($x, $right - $width))}]
+          set x [expr {$x_min + int(ceil(($x - $x_min) / double($site))) * $site}]
+          if {$x + $width <= $right} {
+            set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+            set clear 1
+            foreach blockage $blockages {
+              lassign $blockage bx0 by0 bx1 by1
+              if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $height > $by0} {
+                set clear 0
+                break
+              }
+            }
+            if {$clear && $cost < $best_cost} {
+              set best_cost $cost
+              set best [list $x $y $orient]
+            }
+          }
+        }
+        set left [expr {max($left, $end)}]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "coastline: no free site within %.0f um of %s's pins" [expr {$window / $units}] [$inst getName]]
+      continue
+    }
+    lassign $best x y orient
+    # take the cell out of its old place and into the new one
+    set old [dict get $occupied [$box yMin]]
+    set index [lsearch -exact $old [list [$box xMin] [$box xMax]]]
+    if {$index >= 0} {
+      dict set occupied [$box yMin] [lreplace $old $index $index]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    puts [format "coastline: %s moved %.1f um to %.1f um from its pins" [$inst getName] \
+      [expr {$distance / double($units)}] [expr {$best_cost / double($units)}]]
+    incr moved
+  }
+  puts "coastline: $far clock cells over $limit_um um from their pins, $moved moved beside them"
+  return $moved
+}

@@ -89,7 +89,9 @@ puts "coastline: $mux_delays delay cells on the clock muxes' clk legs"
 set macro_delays [balance_macros [[[$block findInst u_pad_clk] findITerm p2c] getNet] sg13g2_dlygate4sd1_1 0.5]
 puts "coastline: $macro_delays delay cells at the SRAM clock pins"
 
-# legalize the clock buffers
+# Legalize the clock buffers, and bring back beside their pins the clock cells that the legalizer put far away.
+detailed_placement
+place_clock_cells_near_sinks 30
 detailed_placement
 check_placement -verbose
 
@@ -179,7 +181,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 
-# legalize
+# legalize, and again bring the clock cells that the hold buffers displaced back beside their pins
+detailed_placement
+place_clock_cells_near_sinks 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
