@@ -1,11 +1,11 @@
 # coastline timing ECO on the routed database
 
 # Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
-# from the routed wires (OpenRCX and the platform's rules), in two rounds:
+# from the routed wires (OpenRCX and the platform's rules), in up to three rounds:
 #   1. repair every mode on the routed database's parasitics, legalize the new and resized cells, and route
 #      the whole design again;
-#   2. extract the new wires, repair again, legalize only the new and resized cells, and route again only the
-#      nets of the cells that changed, in the same session.
+#   2. and 3. extract the new wires, repair again, legalize only the new and resized cells, and route again only
+#      the nets of the cells that changed, in the same session; round 3 runs only if round 2 left a miss.
 # The stage reads and writes databases of its own, so that the routed database stays as it was.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
@@ -41,6 +41,11 @@ proc read_extracted {spef} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  # The extracted parasitics stay on every net that repair leaves alone; the nets that repair makes or changes
+  # get placement estimates (Steiner trees and the kit's wire RC). Without a source the resizer took such nets
+  # as wireless (EST-0027 at every repair of fp-7): round 2 of fp-7 ended at +0.054 ns of setup slack by its own
+  # count and at -0.649 ns once the new nets were routed and extracted.
+  ::est::set_parasitics_src placement
 }
 
 # Where every cell stands and what it is, so that new, moved and resized cells can be found.
@@ -127,6 +132,45 @@ proc replace_clocks {sdc} {
   guard_hold_repair
 }
 
+# Electrical repair in the flow's constraints with the test straps free. The flow holds test_mode and bist_en
+# by case analysis, and repair_design leaves a net that is constant under it alone: in fp-7 an inverter of
+# test_mode (sg13g2_inv_1) drove 16 gates across the core with 1.0 pF and a slew of 7 ns, which sign-off
+# counts in every mode.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {test_mode bist_en}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports bist_en]
+}
+
+# Misses left in the flow's constraints: setup and hold at both corners, and slew and load limits at the slow
+# one with the test straps free, leaving out the board side of the output pads.
+proc count_misses {tag} {
+  global build_dir
+  set misses 0
+  foreach corner {slow fast} {
+    foreach min_max {max min} {
+      incr misses [llength [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+    }
+  }
+  unset_case_analysis [get_ports {test_mode bist_en}]
+  report_check_types -max_slew -max_capacitance -violators -scene slow > $build_dir/5_3_eco_${tag}.electrical.rpt
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports bist_en]
+  set file [open $build_dir/5_3_eco_${tag}.electrical.rpt]
+  set electrical 0
+  foreach line [split [read $file] \n] {
+    # the output pads' board side is left to the board's budget, as sign-off does
+    if {[string match "*VIOLATED*" $line] && ![string match "u_pad_*/pad *" $line]} {
+      incr electrical
+    }
+  }
+  close $file
+  puts "coastline: $tag: $misses timing endpoints and $electrical slew or load pins miss"
+  return [expr {$misses + $electrical}]
+}
+
 # One repair of every mode: electrical first, then setup and hold in the flow's constraints (func with scan_en
 # free, so that the chains' hold is repaired too), MBIST over them, shift (where rst_n reaches every flop's
 # reset pin within 8.68 ns), and electrical again in the flow's constraints, since the hold buffers of the
@@ -134,7 +178,7 @@ proc replace_clocks {sdc} {
 proc repair_modes {tag} {
   global build_dir
   guard_hold_repair
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_electrical
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
@@ -155,7 +199,9 @@ proc repair_modes {tag} {
   write_corner_report $build_dir/5_3_eco_${tag}_shift.corners.rpt
 
   replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_electrical
+  # hold again, since the electrical repair's buffers can speed up short paths
+  repair_timing -hold -hold_margin 0.05
   write_corner_report $build_dir/5_3_eco_${tag}_repaired.corners.rpt
 }
 
@@ -214,32 +260,37 @@ read_extracted $build_dir/5_3_eco_round1.spef
 write_timing_reports $build_dir/5_3_eco_round1
 write_corner_report $build_dir/5_3_eco_round1.corners.rpt
 
-# Round 2: repair on the new parasitics, legalize only the new and resized cells with every other cell held,
-# and route again only the nets of the cells that changed. The wires that this session's router wrote are read
-# back without the faults of a second session.
-set before [cell_states]
-upsize_clock_buffers
-remove_fillers
-global_route -start_incremental
-repair_modes round2
-legalize_changed $before
-set changed [changed_cells $before]
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+# Rounds 2 and 3: repair on the new parasitics, legalize only the new and resized cells with every other cell
+# held, and route again only the nets of the cells that changed. The wires that this session's router wrote are
+# read back without the faults of a second session.
+for {set round 2} {$round <= 3} {incr round} {
+  if {[count_misses round[expr {$round - 1}]] == 0} break
+  set before [cell_states]
+  upsize_clock_buffers
+  remove_fillers
+  global_route -start_incremental
+  repair_modes round$round
+  legalize_changed $before
+  set changed [changed_cells $before]
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "coastline: round $round: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental$round.rpt
+  route_and_antennas
+  read_extracted $build_dir/5_3_eco_round$round.spef
+  write_corner_report $build_dir/5_3_eco_round$round.corners.rpt
 }
-puts "coastline: round 2: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental2.rpt
-route_and_antennas
 
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 check_supplies
