@@ -108,6 +108,47 @@ proc upsize_clock_buffers {} {
   puts "coastline: [dict size $upsized] clock buffers upsized for slew, [llength $left] other drivers over the limit: [lrange $left 0 9]"
 }
 
+# Buffer the register clock pins that their net still reaches with more than the limit of slew at the slow
+# corner once the driver is the largest buffer. The tree builder joined registers on both sides of a macro
+# stack in one net: in fp-7 a lane's leaf net ran 0.46 pF of wire round the delay-line and coefficient stores
+# and gave 0.9 ns of slew at the far register. A buf_16 beside each group of such pins (80 um squares)
+# restores the edge there; the repair rounds then time the few tens of picoseconds that it adds.
+proc buffer_slow_clock_pins {limit} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set square [expr {80 * $units}]
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [list [get_full_name [get_nets -of_objects $pin]] [expr {$x / $square}] [expr {$y / $square}]]
+    dict lappend groups $key [list $pin $x $y]
+  }
+  set added 0
+  dict for {key members} $groups {
+    set net [lindex $key 0]
+    set x 0
+    set y 0
+    set pins {}
+    foreach member $members {
+      lassign $member pin px py
+      lappend pins $pin
+      incr x $px
+      incr y $py
+    }
+    set location [list [expr {$x / [llength $members] / double($units)}] [expr {$y / [llength $members] / double($units)}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins -location $location \
+      -buffer_name u_clock_slew_$::clock_slew_buffers -net_name clock_slew_$::clock_slew_buffers
+    incr ::clock_slew_buffers
+    incr added
+  }
+  puts "coastline: $added clock buffers beside [dict size $groups] groups of register clock pins over [expr {$limit * 1000}] ps"
+}
+set ::clock_slew_buffers 0
+
 # Hold repair guard. In a session with two corners, the divided and forwarded clocks (out_clk_div, out_clk_data,
 # out_clk) take the slow corner's latency up to their mux at the fast corner too, so the fast corner shows hold
 # and removal misses at the output-port registers and ports that sign-off, one corner at a time, does not see
@@ -239,6 +280,7 @@ write_corner_report $build_dir/5_3_eco_before.corners.rpt
 # fp-6), which round 2 repairs on the new parasitics.
 set before [cell_states]
 upsize_clock_buffers
+buffer_slow_clock_pins 0.2
 remove_fillers
 global_route -start_incremental
 repair_modes round1
@@ -267,6 +309,7 @@ for {set round 2} {$round <= 3} {incr round} {
   if {[count_misses round[expr {$round - 1}]] == 0} break
   set before [cell_states]
   upsize_clock_buffers
+  buffer_slow_clock_pins 0.2
   remove_fillers
   global_route -start_incremental
   repair_modes round$round
