@@ -94,6 +94,17 @@ For a gate that drives no further gate, delay cells go in front of its
 the root and for a gate that also drives further gates, they go in front of
 the buffer that starts its register tree (the net the tree builder names
 ``<net>_regs``). The cells stand at that pin, beside the sinks they serve.
+The legalizer does not always leave them there: in run ``fp-7`` it put two
+cells of the chain in front of a coefficient-store clock gate, which stands
+in the one row band between the store and the lanes, 280 um away below the
+next macro, and the store's window registers were clocked 5.4 ns after the
+register mean. After each legalization of the clock tree stage,
+``place_clock_cells_near_sinks`` (``flow/stages/balance.tcl``) therefore
+moves every delay cell, gate buffer and fanout-split buffer that stands more
+than 30 um from the pins it serves (a delay cell's pin at the end of its
+chain, a gate buffer's gate, a split buffer's loads) into the nearest free,
+site-aligned gap within 100 um, clear of placement blockages, so that the
+next legalization leaves it where it is.
 Each round measures the mean slow-corner arrival of every group and the
 delay that one cell adds, and delays every group that is early to the
 latest one. Two rounds with the kit's longest delay cell (about 0.6 ns)
@@ -300,7 +311,16 @@ sign-off's limit at typical only by sign-off. The ECO stage upsizes every
 clock buffer whose register pins see more than 0.2 ns of slew at the slow
 corner on extracted parasitics (13 in ``fp-6``), but it routes the design
 again afterwards, and sign-off of ``fp-6`` still found 60 register pins
-over 150 ps at typical, up to 738 ps. The shift mode puts the ADC,
+over 150 ps at typical, up to 738 ps. In ``fp-7`` the pins over the limit
+(67 of 11,244) sat on leaf nets that the tree builder had clustered across
+a macro stack, so that one net ran round the stores (the lane 4 leaf net
+carried 0.46 pF). Upsizing its driver does not help such a net, so each ECO
+round now also runs ``buffer_slow_clock_pins``
+(``flow/stages/eco.tcl``): it groups the register clock pins over 0.2 ns of
+slow-corner slew on each leaf net by 80 um of distance and puts one
+``sg13g2_buf_16`` in front of each group, at the group's centre. The cause,
+leaf clusters that span a macro, lies in the tree builder's clustering and
+is not removed; the buffers mend its effect after routing. The shift mode puts the ADC,
 SPI and output-port flops on ``clk`` through the clock muxes, and its hold
 is repaired in a stage of its own (``flow/stages/shift_hold.tcl``) before
 detailed routing. The clock balance is made with placement parasitics;

@@ -629,3 +629,53 @@ from 272 and 126 to 167 and 41. Clock slew at the typical corner got worse
 (737.6 to 870.8 ps).
 ``signoff.csv`` still holds the figures of ``fp-3``: no whole run with
 ``--record`` finished in this series.
+
+fp-8: clock cells at their pins, ECO with estimates and free test straps
+------------------------------------------------------------------------
+
+Run ``fp-8`` is the flow of commit ``d751397`` at 8 threads on CPUs 0 to 7,
+with the stages through placement taken from ``fp-7`` (their inputs hash
+the same) and the clock tree and everything after it run again. Three
+changes, one per cause found in ``fp-7``:
+
+* ``place_clock_cells_near_sinks`` in the clock tree stage
+  (``doc/clock_tree.rst``). On ``fp-7``'s clock tree database it found 17
+  clock cells more than 30 um from their pins and moved 13 of them (the
+  three displaced delay cells of the coefficient store went from about
+  280 um to 11 to 15 um).
+* In the ECO stage, placement parasitics for every net that repair creates
+  or changes after the extracted SPEF is read. Without them, OpenROAD saw
+  those nets as wireless (EST-0027), which is why ``fp-7``'s round 2
+  reported +0.054 ns and read -0.649 ns once routed. Electrical repair now
+  runs with the case analysis of ``test_mode`` and ``bist_en`` unset,
+  because ``repair_design`` skips nets that the case analysis holds
+  constant: the ``test_mode`` inverter drove 1.0 pF with 7 ns of slew, and
+  a probe on ``fp-7``'s ECO database took it to 0.64 ns and the miss count
+  from 173 to 105. Up to three rounds run inside the one session, the third
+  only if misses remain.
+* ``buffer_slow_clock_pins`` in every ECO round (``doc/clock_tree.rst``):
+  on ``fp-7``'s extracted database it put 32 buffers in front of the 56
+  register clock pins over 0.2 ns, and then found none over (estimated
+  worst 0.195 ns).
+
+============================== ========= ========= ========= ========
+Point                          Setup     Hold      Hold      Hold TNS
+                               slow (ns) slow (ns) fast (ns) slow (ns)
+============================== ========= ========= ========= ========
+fp-7, global route             --        -3.130    --        -204
+fp-8, global route             -0.899    -0.721    -1.48     -23.6
+fp-8, routed, extracted (ECO)  -2.335    -1.09     -1.55     --
+fp-8, ECO round 1 repaired     -0.006    +0.05     --        --
+============================== ========= ========= ========= ========
+
+The clock tree stage put in 1,711 hold buffers; global routing ended with no
+overflow and detailed routing with no violation and no antenna net (677,260
+vias). Slow-corner hold at global route went from -3.130 to -0.721 ns (TNS
+-204 to -23.6), which is the displaced coefficient store delay cells coming
+back to their pins. The routed database's worst setup path was the lane 5
+accumulator (``accumulator_new``). Round 1 of the ECO upsized 18 clock
+buffers, added 25 clock slew buffers, 136 repair buffers in 359 nets and
+1,026 hold buffers (1,615 cells changed). The run ended during round 1's
+reroute of 92,644 nets, when the machine it ran on was stopped; its
+databases were lost with it, so ``fp-8`` has no final database and no
+sign-off.
