@@ -3,6 +3,12 @@ design = "design.json"
 # a flat design of about 80,000 cells: the decks and the gate-level runs need more than the default time-outs
 patience = 3
 
+# The kit's main DRC rules run in every whole run; its extra rules (about two hours on this die, against about
+# twenty minutes for the main ones) run in a drc run of their own, and a release leaves them out above 10,000
+# cells. The runs that held them are named in runs/.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/coastline/1_synth.v"
 odb = "build/coastline/6_final.odb"
