@@ -216,18 +216,21 @@ proc count_misses {tag} {
 # free, so that the chains' hold is repaired too), MBIST over them, shift (where rst_n reaches every flop's
 # reset pin within 8.68 ns), and electrical again in the flow's constraints, since the hold buffers of the
 # rounds before can drive long nets. The margins leave room for the parasitics of the new routes.
+# Setup repair swaps no pins here: a swapped pin leaves the net's routed wire ending at the other pin, and the
+# incremental global router then stops with GRT-0703 (no segment connects to the pin position), as fp-9's
+# round 1 did after 23 swaps in func.
 proc repair_modes {tag} {
   global build_dir
   guard_hold_repair
   repair_electrical
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
 
   read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
   set_propagated_clock [all_clocks]
   guard_hold_repair
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   write_corner_report $build_dir/5_3_eco_${tag}_mbist.corners.rpt
 
@@ -235,7 +238,7 @@ proc repair_modes {tag} {
   # stage's own reports of those ports.
   replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
   write_corner_report $build_dir/5_3_eco_${tag}_shift_before.corners.rpt
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   write_corner_report $build_dir/5_3_eco_${tag}_shift.corners.rpt
 
@@ -305,7 +308,9 @@ write_corner_report $build_dir/5_3_eco_round1.corners.rpt
 # Rounds 2 and 3: repair on the new parasitics, legalize only the new and resized cells with every other cell
 # held, and route again only the nets of the cells that changed. The wires that this session's router wrote are
 # read back without the faults of a second session.
-for {set round 2} {$round <= 3} {incr round} {
+# ECO_ROUNDS (default 3) bounds the rounds, for a run that must end by a given time.
+set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+for {set round 2} {$round <= $last_round} {incr round} {
   if {[count_misses round[expr {$round - 1}]] == 0} break
   set before [cell_states]
   upsize_clock_buffers
