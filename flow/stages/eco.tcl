@@ -281,11 +281,14 @@ write_corner_report $build_dir/5_3_eco_before.corners.rpt
 # non-orthogonal wires and stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to
 # 666,205 violations. Held neighbours push some new cells far from their pins (hold buffers up to 148 um in
 # fp-6), which round 2 repairs on the new parasitics.
+# Round 1 routes every net again, so it keeps no incremental global routing: started on the detailed wires,
+# it stopped with GRT-0703 (no segment connects to the pin position) in fp-9's round 1, twice, at the first
+# repair after the clock changes, with and without pin swaps. Repair sees the changed nets through placement
+# estimates (read_extracted), and the global routing after the wires are taken off is a whole one.
 set before [cell_states]
 upsize_clock_buffers
 buffer_slow_clock_pins 0.2
 remove_fillers
-global_route -start_incremental
 repair_modes round1
 legalize_changed $before
 set changed [llength [changed_cells $before]]
@@ -298,7 +301,7 @@ foreach net [$block getNets] {
 puts "coastline: round 1: $changed cells new, moved or resized; $rerouted nets to route again"
 # Allow the overflow that the new cells bring, as the global-route stage does, and leave it to detailed
 # routing: without it the incremental routing of fp-7 stopped with GRT-0232.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental.rpt
 route_and_antennas
 save_stage $build_dir/5_3_eco_round1.odb
 read_extracted $build_dir/5_3_eco_round1.spef
@@ -313,10 +316,10 @@ set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 for {set round 2} {$round <= $last_round} {incr round} {
   if {[count_misses round[expr {$round - 1}]] == 0} break
   set before [cell_states]
-  upsize_clock_buffers
-  buffer_slow_clock_pins 0.2
   remove_fillers
   global_route -start_incremental
+  upsize_clock_buffers
+  buffer_slow_clock_pins 0.2
   repair_modes round$round
   legalize_changed $before
   set changed [changed_cells $before]
