@@ -679,3 +679,49 @@ buffers, added 25 clock slew buffers, 136 repair buffers in 359 nets and
 reroute of 92,644 nets, when the machine it ran on was stopped; its
 databases were lost with it, so ``fp-8`` has no final database and no
 sign-off.
+
+fp-9: the flow from an empty folder, ECO without incremental global routing
+---------------------------------------------------------------------------
+
+Run ``fp-9`` is the flow from an empty folder at 8 threads on CPUs 0 to 7,
+commit ``d751397`` through detailed routing (the same flow as ``fp-8``)
+and commit ``b5e2a89`` for the ECO stage. Its placement is not ``fp-7``'s:
+synthesis and placement ran again, and the placed database reads -0.04 ns
+setup (TNS -0.08 ns) and -0.52 ns hold before the clock tree, at the slow
+corner on placement parasitics.
+
+============================== ========= ========= ========= =========
+Point (stage reports)          Setup     Setup TNS Hold      Hold
+                               slow (ns) slow (ns) slow (ns) fast (ns)
+============================== ========= ========= ========= =========
+clock tree, repaired           -0.202    -0.737    +0.034    -1.827
+global route, before repair    -2.991    -140.459  -0.401    -1.952
+global route, repaired         -2.260    -9.215    -0.400    -1.952
+shift-mode hold stage          +0.252    0         -0.401    -3.419
+routed, extracted (ECO)        -0.788    -8.189    -0.539    -1.938
+============================== ========= ========= ========= =========
+
+The fast-corner hold figures of the flow's own sessions are the guarded
+phantom misses of the divided output clocks (``core_out_valid``,
+``out_data``), which sign-off, one corner at a time, does not see. The
+clock tree stage moved 15 of 17 clock cells that legalization had left over
+30 um from their pins and, after its second legalization, 3 of 10 (7 found
+no free site within 100 um). Global routing left 12 gcells of overflow
+(Metal3 5, Metal4 4, Metal5 3) at the west edge of lane 4 beside the delay
+line stores (x 748 to 770 um, y 1397 to 1498 um), which ``fp-8`` did not
+have; detailed routing cleared them, ending with no violation and no
+antenna net (5,634,509 um of wire, 686,047 vias). The worst setup path
+after global routing is in the eigen engine's scaler (``group_middle``),
+and after detailed routing the lane 5 accumulator, as in ``fp-8``.
+
+The ECO stage of commit ``a4cb395`` and before stopped twice in round 1
+with GRT-0703 (no segment of the routing connects to the pin position), at
+the first setup repair of the ``mbist`` mode, after ``func``'s repair had
+brought the design to -0.28 ns and then -0.15 ns setup and +0.05 ns hold
+at both corners. The first attempt had swapped pins on 23 cells; the second
+ran with ``-skip_pin_swap`` and stopped at the same call, so pin swaps are
+not the cause. Incremental global routing was started on the routed wires
+after the clock buffers had been inserted. Round 1 routes every net again,
+so commit ``b5e2a89`` runs it without incremental global routing, and the
+later rounds change the clock tree inside their incremental window. For
+time, this run was made with ``ECO_ROUNDS=1``.
