@@ -725,3 +725,54 @@ after the clock buffers had been inserted. Round 1 routes every net again,
 so commit ``b5e2a89`` runs it without incremental global routing, and the
 later rounds change the clock tree inside their incremental window. For
 time, this run was made with ``ECO_ROUNDS=1``.
+
+Sign-off of fp-9's routed database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+So that a whole run could end while the ECO ran, ``fp-9``'s routed
+database (``5_2_route.odb``, before the ECO) was taken through the final
+stage and the GDS stage of commit ``388bd00`` in a folder of its own and
+signed off there: the whole ``signoff run`` of commit ``77c0b29`` (the
+kit's main DRC rules, ``-j 5``), and ``signoff run --only drc`` of commit
+``388bd00`` (main and extra rules, ``-j 6``) beside it. ``lock`` is N/A in
+these runs because their checkouts lie outside the project's usual
+folder; ``make ci`` runs it. Verdict ``SIGNOFF FAIL``::
+
+   PASS  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+         crossings, placement, macros, grid, routing, antenna, power, ir, lvs,
+         corners, parasitics, sdc, constrained, exceptions, goals
+   OPEN  drc         rule/TM1.b: 15 markers, TopMetal1 space or notch 1.64 um,
+                     at y 2277.81 to 2279.71 um (x 418 to 424, 1098 to 1106, 1963 to 1966)
+   OPEN  slack       setup/func/slow: -1.5288 ns, 197 of 23946 endpoints (lane 5 accumulator);
+                     hold/func/typ: -0.64497 ns; 342 hold misses at the fast corner
+   OPEN  electrical  slew/func/slow: 287 pins over, worst 5.342 ns; capacitance: 131 pins over
+   OPEN  clocks      slew/func/typ: 483.59 ps (at most 150), 69 of 11244 pins over
+   FAIL  record      power_mw 92.282 against 89.474, excepted_endpoints 24340 against 24156,
+                     and the bench's workload window, against runs/signoff.csv of fp-3
+   figures: power_mw=92.282 setup_slack_ns=-1.5288 hold_slack_ns=-0.64497 wire_length_um=5.5977e+06
+
+Slack, electrical and clocks are those of a database that the ECO has not
+repaired; the figures of the final database are below. The ``record``
+failure is the old ``runs/signoff.csv``: the workload window moved when the
+power bench started to preload the delay lines, and the figures are renewed
+by the ``--record`` run of the final database below.
+
+The TM1.b markers sit where the north pad connections meet the core ring.
+In the GDS, each is a 0.06 um gap between the 1.9 um TopMetal1 enclosures
+of neighbouring TopVia2 cuts in a row at y 2277.81 to 2279.71 um, just
+north of the end of the TopMetal1 strap below them (which stops at y
+2275.76 um), so the enclosures stand alone with notches between them. The
+grid stage of commit ``8346dd4`` narrowed these joins, and no DRC deck ran
+between that commit and this run (``fp-6``'s routed database, the last one
+checked, had no TM1.b marker). The fix belongs in the pad joins of
+``flow/stages/pdn.tcl``: a TopMetal1 plate under the whole row of cuts. It
+needs the flow from the grid stage on and was not made in this run.
+
+The own checks on this database: the floorplan check passes; the supply
+check passes (VDD worst drop 3.95 mV, 0.33%; VSS 4.49 mV, 0.37%, at 1.25x
+peak power; no segment over its EM limit, worst ratio 0.661 on VDD and
+0.978 on VSS; worst pad connection 0.749, TopVia2 of ``u_pad_vss_n``); the
+clock check fails on arrivals (slow corner: lane 4's ``in_first`` registers
+1.19 ns after the register mean of 4.39 ns, the smoothing store SM1's BIST
+clock 0.69 ns early; fast corner: +0.75 ns). The drop pictures are
+``drop-vdd-fp-9.png`` and ``drop-vss-fp-9.png``.
