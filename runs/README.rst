@@ -62,6 +62,8 @@ fp-5      2026-12-23 GDS, partial sign-off        -0.50     -4.79     -1.59    0
 fp-6      2026-12-23 ECO, GDS, sign-off           -0.45     -3.85     -2.12    0           0      --            --      --
 fp-6e     2026-12-24 ECO, GDS, partial sign-off   -0.45     -3.85     -2.12    0           0      --            --      --
 fp-7      2026-12-24 ECO, GDS, partial sign-off   -0.90     -6.00     -3.13    0           0      --            --      --
+fp-8      2026-12-24 ECO round 1, stopped         -0.90     --        -0.72    0           0      --            --      --
+fp-9      2026-12-24 ECO, GDS, sign-off           -2.26     -9.22     -0.40    12          0      --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -122,9 +124,15 @@ fp-6e     ``fp-6``'s routed database through the two-round ECO that keeps the
 fp-7      VDD pad stubs and narrowed pad joins, clock gate output buffers,
           trunk drawn as plain wiring in the final stage, from an empty
           folder
+fp-8      clock cells moved to their pins after the tree's legalization, the
+          ECO with estimates for changed nets and clock pin buffers; stopped
+          in the ECO's first reroute when its machine was stopped
+fp-9      the flow of ``fp-8`` from an empty folder, the ECO's round 1
+          without incremental global routing; whole sign-off of its routed
+          database, timing sign-off of its final database
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-7``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-9``. ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.
