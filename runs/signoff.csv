@@ -1,7 +1,7 @@
 name,figure,value
 coastline,bench_cycles_per_sample,434
-coastline,bench_workload_end_ns,2.18828e+06
-coastline,bench_workload_start_ns,1.52474e+06
+coastline,bench_workload_end_ns,1.10395e+07
+coastline,bench_workload_start_ns,1.03759e+07
 coastline,cell_area_um2,1.5488e+06
 coastline,core_area_um2,3.51518e+06
 coastline,die_area_um2,6.76333e+06
@@ -11,7 +11,7 @@ coastline,hold_slack_ns,-3.48325
 coastline,max_delays_ns,8.68
 coastline,multicycles,3
 coastline,period_ns,8.68
-coastline,power_mw,89.4736
+coastline,power_mw,92.2822
 coastline,setup_slack_ns,-3.00766
 coastline,synth_cells,131857
 coastline,timed_endpoints,105547
