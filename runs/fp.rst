@@ -776,3 +776,33 @@ clock check fails on arrivals (slow corner: lane 4's ``in_first`` registers
 1.19 ns after the register mean of 4.39 ns, the smoothing store SM1's BIST
 clock 0.69 ns early; fast corner: +0.75 ns). The drop pictures are
 ``drop-vdd-fp-9.png`` and ``drop-vss-fp-9.png``.
+
+The ECO of fp-9
+^^^^^^^^^^^^^^^
+
+The ECO stage of commit ``b5e2a89`` ran one round (``ECO_ROUNDS=1``) in
+about 1 h 50 min at 8 threads. It upsized 17 clock buffers, put 21 buffers
+in front of 21 groups of register clock pins over 0.2 ns, and repaired
+every mode (1,265 cells new, moved or resized), then routed all 92,896
+nets again: the detailed routing went from 25,208 violations to none, and
+three antenna rounds took the antenna nets from 125 to 11 to 4 to none.
+The stage's own figures, on its own extraction:
+
+================================ ========= ========= ========= =========
+Point (extracted, this stage)    Setup     Setup TNS Hold      Hold
+                                 slow (ns) slow (ns) slow (ns) fast (ns)
+================================ ========= ========= ========= =========
+routed database                  -0.788    -8.189    -0.539    -1.938
+round 1 repaired (estimates)     -0.148    -0.434    +0.051    +0.050
+round 1 routed, extracted        -1.603    -12.242   -0.351    -0.516
+================================ ========= ========= ========= =========
+
+Repair now reads the changed nets with placement estimates instead of as
+wireless (``fp-7``'s round 1 went from +0.066 to -6.877 ns once routed;
+this one from -0.148 to -1.603 ns). The new worst setup path is the eigen
+engine's scaler (``off`` to ``group_middle``, -1.60 ns), which the whole
+reroute lengthened, and the hold misses are at the coefficient store's
+window address registers (26 at the slow corner, 530 at the fast). A
+second round, which repairs on the extracted wires and reroutes only the
+changed nets, is what the stage does by default; it was left out of this
+run for time.
