@@ -806,3 +806,12 @@ window address registers (26 at the slow corner, 530 at the fast). A
 second round, which repairs on the extracted wires and reroutes only the
 changed nets, is what the stage does by default; it was left out of this
 run for time.
+
+The GDS stage of the final database stopped at its own check: the streamed
+layout has all 395,442 instances but 751,576 vias against the 645,169 that
+the stage counts in the DEF written from the database. The routed database
+before the ECO streamed with equal counts. The cause was not found in this
+run. One candidate is OpenROAD issue #11471, where ``extract_parasitics``
+re-encodes wires, since the ECO extracts after its last routing. So the
+final database has no GDS, and its DRC and LVS were not run; those checks
+stand on the routed database above.
