@@ -815,3 +815,25 @@ run. One candidate is OpenROAD issue #11471, where ``extract_parasitics``
 re-encodes wires, since the ECO extracts after its last routing. So the
 final database has no GDS, and its DRC and LVS were not run; those checks
 stand on the routed database above.
+
+Sign-off of fp-9's final database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run --only slack,electrical,clocks,parasitics,routing,antenna,placement,exceptions,constrained,sdc,corners,structure --record``
+of commit ``b5e2a89`` on the final database (``-j 10``), after
+``--only bench,power --record`` on the routed database::
+
+   PASS  structure, placement, antenna, parasitics, corners, constrained, exceptions, sdc
+   OPEN  slack       setup/func/slow: -2.0762 ns, eigen engine off[53] to u_scale.group_middle[2]; 188 of 23946 miss
+                     hold/func/slow: -0.48576 ns, coefficient store win_req to window_addr; 47 miss (116 typical, 409 fast)
+                     removal/func/fast: -0.19752 ns, reset synchronizer to lane 4; 32 miss
+   OPEN  electrical  slew/func/slow: 189 pins over, worst 6.619 ns; capacitance: 69 pins over, worst 515.4 fF
+                     slew/func/fast: 2 SRAM address pins over, worst 0.5286 ns (at most 0.38)
+   OPEN  clocks      slew/func/typ: 433.86 ps (at most 150), 42 of 11244 pins over
+
+Against the routed database, the ECO round took slew and load misses from
+287 and 131 to 189 and 69, hold from -0.64 to -0.49 ns, and clock slew
+from 483.6 ps on 69 pins to 433.9 ps on 42. Setup went from -1.53 to
+-2.08 ns, because the whole reroute lengthened the eigen scaler's path.
+The shift mode meets setup and hold. The scan shift simulation of the
+final netlist passes through all four chains (2,811 flops each).
