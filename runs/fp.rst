@@ -830,6 +830,9 @@ of commit ``b5e2a89`` on the final database (``-j 10``), after
    OPEN  electrical  slew/func/slow: 189 pins over, worst 6.619 ns; capacitance: 69 pins over, worst 515.4 fF
                      slew/func/fast: 2 SRAM address pins over, worst 0.5286 ns (at most 0.38)
    OPEN  clocks      slew/func/typ: 433.86 ps (at most 150), 42 of 11244 pins over
+   FAIL  routing     Min_Area: 16663 on Metal2, 2182 on Metal3, 529 on Metal4;
+                     Metal_Spacing: 5 on Metal2 (net23529 at 1053.1, 1215.2 um)
+   N/A   record      12 figures were written to runs/signoff.csv
 
 Against the routed database, the ECO round took slew and load misses from
 287 and 131 to 189 and 69, hold from -0.64 to -0.49 ns, and clock slew
@@ -837,3 +840,13 @@ from 483.6 ps on 69 pins to 433.9 ps on 42. Setup went from -1.53 to
 -2.08 ns, because the whole reroute lengthened the eigen scaler's path.
 The shift mode meets setup and hold. The scan shift simulation of the
 final netlist passes through all four chains (2,811 flops each).
+
+The routed database before the ECO passed ``routing``, and the ECO's last
+detailed routing ended with no violation, yet the final database breaks
+the minimum area rule on 19,374 wire pieces. Together with the GDS stage's
+via count (more vias in the stream than the stage counts in the DEF), this
+points at the wiring being changed after the ECO's last routing, and the
+ECO extracts after it (``read_extracted``). OpenROAD issue #11471, where
+``extract_parasitics`` re-encodes wires, fits both; it was not confirmed in
+this run. Until it is, the ECO's final database is not a routing-clean
+database.
