@@ -1,11 +1,13 @@
 # coastline timing ECO on the routed database
 
 # Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
-# from the routed wires (OpenRCX and the platform's rules), in up to three rounds:
-#   1. repair every mode on the routed database's parasitics, legalize the new and resized cells, and route
-#      the whole design again;
-#   2. and 3. extract the new wires, repair again, legalize only the new and resized cells, and route again only
-#      the nets of the cells that changed, in the same session; round 3 runs only if round 2 left a miss.
+# from the routed wires, in up to three rounds. Each round extracts the wires as they stand, repairs every mode,
+# legalizes only the new and resized cells with every other cell held, takes the wires off the nets whose cells
+# changed, routes those nets again globally (incremental global routing) and in detail, and repairs the
+# antennas that the new routes break. A round runs only if the round before left a miss.
+# Extraction runs in a session of its own (extract.tcl) on a copy of the database, since extract_parasitics
+# drops the detailed router's patches, and its capacitance is scaled to the sign-off corners (slow 1.12, fast
+# 0.88 times nominal, as sign-off's own SPEF of each corner states in its C_UNIT).
 # The stage reads and writes databases of its own, so that the routed database stays as it was.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
@@ -21,26 +23,28 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
 
-# The signal nets with fixed special wiring: the clock trunk that the clock tree stage drew.
-set special_signal_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    lappend special_signal_nets [$net getName]
+# Extract the wires as they stand, in a session of its own on a copy of the database, and read the result at
+# both corners, with capacitance scaled to each sign-off corner.
+proc read_extracted {tag} {
+  global build_dir
+  set odb $build_dir/5_3_eco_${tag}_extract.odb
+  set spef $build_dir/5_3_eco_${tag}.spef
+  write_db $odb
+  set script [file join $::env(PROJECT_DIR) flow stages extract.tcl]
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) $script \
+    > $build_dir/5_3_eco_${tag}_extract.log 2>@ stderr
+  file delete $odb
+  if {![file exists $spef] || [catch {exec grep -q "^coastline: wrote" $build_dir/5_3_eco_${tag}_extract.log}]} {
+    error "the extraction of $tag wrote no SPEF (see 5_3_eco_${tag}_extract.log)"
   }
-}
-puts "coastline: special signal nets [join $special_signal_nets {, }]"
-
-# Extract the routed wires and read the result at both corners. extract_parasitics takes the special wiring
-# off the nets that it extracts, so the trunk's special shapes are recorded and drawn again.
-proc read_extracted {spef} {
-  set shapes [special_shapes $::special_signal_nets]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set restored [restore_special_shapes $shapes]
-  puts "coastline: $restored special shapes drawn again after extraction"
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $build_dir/5_3_eco_${tag}_$corner.spef
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $build_dir/5_3_eco_${tag}_$corner.spef}]} {
+      error "the capacitance unit of $spef was not scaled for the $corner corner"
+    }
+    read_spef -corner $corner $build_dir/5_3_eco_${tag}_$corner.spef
+  }
+  puts "coastline: $tag: parasitics extracted and read at both corners"
   # The extracted parasitics stay on every net that repair leaves alone; the nets that repair makes or changes
   # get placement estimates (Steiner trees and the kit's wire RC). Without a source the resizer took such nets
   # as wireless (EST-0027 at every repair of fp-7): round 2 of fp-7 ended at +0.054 ns of setup slack by its own
@@ -271,50 +275,32 @@ proc route_and_antennas {} {
   }
 }
 
-read_extracted $build_dir/5_3_eco_before.spef
+read_extracted before
 write_timing_reports $build_dir/5_3_eco_before
 write_corner_report $build_dir/5_3_eco_before.corners.rpt
 
-# Round 1: repair on the routed database's parasitics, legalize the new and resized cells, and route the whole
-# design again on the global routes. Rerouting only the changed nets failed in three trials on fp-5: the router
-# of a second session read the extended path points of 1,842 untouched macro and pad pin connections back as
-# non-orthogonal wires and stopped (DRT-1010), and with those nets' wires also taken off its first pass grew to
-# 666,205 violations. Held neighbours push some new cells far from their pins (hold buffers up to 148 um in
-# fp-6), which round 2 repairs on the new parasitics.
-# Round 1 routes every net again, so it keeps no incremental global routing: started on the detailed wires,
-# it stopped with GRT-0703 (no segment connects to the pin position) in fp-9's round 1, twice, at the first
-# repair after the clock changes, with and without pin swaps. Repair sees the changed nets through placement
-# estimates (read_extracted), and the global routing after the wires are taken off is a whole one.
-set before [cell_states]
-upsize_clock_buffers
-buffer_slow_clock_pins 0.2
-remove_fillers
-repair_modes round1
-legalize_changed $before
-set changed [llength [changed_cells $before]]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# The nets of the given cells, leaving out supplies and special nets.
+proc nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
 }
-puts "coastline: round 1: $changed cells new, moved or resized; $rerouted nets to route again"
-# Allow the overflow that the new cells bring, as the global-route stage does, and leave it to detailed
-# routing: without it the incremental routing of fp-7 stopped with GRT-0232.
-global_route -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental.rpt
-route_and_antennas
-save_stage $build_dir/5_3_eco_round1.odb
-read_extracted $build_dir/5_3_eco_round1.spef
-write_timing_reports $build_dir/5_3_eco_round1
-write_corner_report $build_dir/5_3_eco_round1.corners.rpt
 
-# Rounds 2 and 3: repair on the new parasitics, legalize only the new and resized cells with every other cell
-# held, and route again only the nets of the cells that changed. The wires that this session's router wrote are
-# read back without the faults of a second session.
+# Rounds. The routed database's wires are read as the router wrote them (no extraction has run in this session),
+# so incremental global routing starts from them. In fp-9, after an extraction in the same session, it stopped
+# with GRT-0703 (no segment connects to the pin position); that round then routed every net again from a new
+# global routing, which moved untouched nets and took setup from -0.79 to -1.60 ns by the stage's own count.
 # ECO_ROUNDS (default 3) bounds the rounds, for a run that must end by a given time.
 set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-for {set round 2} {$round <= $last_round} {incr round} {
-  if {[count_misses round[expr {$round - 1}]] == 0} break
+set previous before
+for {set round 1} {$round <= $last_round} {incr round} {
+  if {[count_misses $previous] == 0} break
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
@@ -323,30 +309,25 @@ for {set round 2} {$round <= $last_round} {incr round} {
   repair_modes round$round
   legalize_changed $before
   set changed [changed_cells $before]
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
-    }
-  }
+  set nets [nets_of $changed]
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   puts "coastline: round $round: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
+  # Allow the overflow that the new cells bring, as the global-route stage does, and leave it to detailed
+  # routing: without it the incremental routing of fp-7 stopped with GRT-0232.
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental$round.rpt
   route_and_antennas
-  read_extracted $build_dir/5_3_eco_round$round.spef
+  save_stage $build_dir/5_3_eco_round$round.odb
+  read_extracted round$round
+  write_timing_reports $build_dir/5_3_eco_round$round
   write_corner_report $build_dir/5_3_eco_round$round.corners.rpt
+  set previous round$round
 }
+count_misses final
 
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 check_supplies
 save_stage $build_dir/5_3_eco.odb
-
-read_extracted $build_dir/5_3_eco.spef
-write_timing_reports $build_dir/5_3_eco
-write_corner_report $build_dir/5_3_eco.corners.rpt
