@@ -292,11 +292,15 @@ proc nets_of {insts} {
   return $nets
 }
 
-# Rounds. The routed database's wires are read as the router wrote them (no extraction has run in this session),
-# so incremental global routing starts from them. In fp-9, after an extraction in the same session, it stopped
-# with GRT-0703 (no segment connects to the pin position); that round then routed every net again from a new
-# global routing, which moved untouched nets and took setup from -0.79 to -1.60 ns by the stage's own count.
+# Rounds. Incremental global routing needs a global routing of this session to start from: started on the
+# routed database's stored guides, it stopped with GRT-0703 (no segment connects to the pin position) at the
+# first setup repair, in fp-9's ECO and again with the wires as the router wrote them. So the session first
+# routes every net globally, which leaves the detailed wires as they are; each round then takes the wires off
+# only the nets whose cells changed, and detailed routing routes those and keeps the rest. (fp-9's ECO instead
+# routed every net again in detail, which moved untouched nets and took setup from -0.79 to -1.60 ns by the
+# stage's own count.)
 # ECO_ROUNDS (default 3) bounds the rounds, for a run that must end by a given time.
+global_route -allow_congestion -congestion_report_file $build_dir/5_3_eco_global.rpt
 set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set previous before
 for {set round 1} {$round <= $last_round} {incr round} {
