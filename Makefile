@@ -130,7 +130,7 @@ $(eval $(call stamp,grt,$(BUILD)/cts.sha,$(LATE) flow/stages/global_route.tcl,))
 $(eval $(call stamp,shift,$(BUILD)/grt.sha,$(LATE) flow/stages/shift_hold.tcl flow/sdc/shift.sdc,))
 $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
 # The timing ECO reads the routed database and writes its own, which the final database takes.
-$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc,))
+$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc,))
 $(eval $(call stamp,final,$(BUILD)/eco.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb
@@ -151,7 +151,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.sha $(BUILD)/5_1_shift.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha $(BUILD)/5_2_route.odb
 	rm -f $@
-	$(OPENROAD) flow/stages/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	CPUS=$(CPUS) flow/stages/eco.sh 2>&1 | tee $(BUILD)/eco.log
 
 $(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_3_eco.odb
 	rm -f $@

@@ -1,18 +1,29 @@
-# coastline timing ECO on the routed database
+# coastline timing ECO on the routed database: one round
 
 # Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
-# from the routed wires, in up to three rounds. Each round extracts the wires as they stand, repairs every mode,
+# from the routed wires. flow/stages/eco.sh runs up to three rounds, each in an OpenROAD session of its own
+# (ECO_ROUND, ECO_INPUT): a round reads the database that the round before wrote (the routed database for
+# round 1), extracts its wires, counts the misses and stops if there are none; else it repairs every mode,
 # legalizes only the new and resized cells with every other cell held, takes the wires off the nets whose cells
-# changed, routes those nets again globally (incremental global routing) and in detail, and repairs the
-# antennas that the new routes break. A round runs only if the round before left a miss.
+# changed, routes the design globally and routes those nets in detail while the other wires stay, and repairs
+# the antennas that the new routes break.
 # Extraction runs in a session of its own (extract.tcl) on a copy of the database, since extract_parasitics
 # drops the detailed router's patches, and its capacitance is scaled to the sign-off corners (slow 1.12, fast
 # 0.88 times nominal, as sign-off's own SPEF of each corner states in its C_UNIT).
+# A round needs no global routing of its session until its repairs are done: with incremental global routing
+# started on the stored guides, repair_timing stopped with GRT-0703 (no segment connects to the pin position)
+# at its first setup move, in fp-9's ECO and again on the wires as the router wrote them.
 # The stage reads and writes databases of its own, so that the routed database stays as it was.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] special.tcl]
-load_two_corners $build_dir/5_2_route.odb
+foreach name {ECO_ROUND ECO_INPUT} {
+  if {![info exists ::env($name)]} {
+    error "eco.tcl needs $name (flow/stages/eco.sh sets it)"
+  }
+}
+set round $::env(ECO_ROUND)
+load_two_corners $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -29,6 +40,15 @@ proc read_extracted {tag} {
   global build_dir
   set odb $build_dir/5_3_eco_${tag}_extract.odb
   set spef $build_dir/5_3_eco_${tag}.spef
+  # the round before extracted its own database at its end
+  if {[file exists $build_dir/5_3_eco_${tag}_slow.spef] && [file exists $build_dir/5_3_eco_${tag}_fast.spef]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/5_3_eco_${tag}_$corner.spef
+    }
+    puts "coastline: $tag: parasitics read at both corners"
+    ::est::set_parasitics_src placement
+    return
+  }
   write_db $odb
   set script [file join $::env(PROJECT_DIR) flow stages extract.tcl]
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) $script \
@@ -275,10 +295,6 @@ proc route_and_antennas {} {
   }
 }
 
-read_extracted before
-write_timing_reports $build_dir/5_3_eco_before
-write_corner_report $build_dir/5_3_eco_before.corners.rpt
-
 # The nets of the given cells, leaving out supplies and special nets.
 proc nets_of {insts} {
   set nets [dict create]
@@ -292,46 +308,41 @@ proc nets_of {insts} {
   return $nets
 }
 
-# Rounds. Incremental global routing needs a global routing of this session to start from: started on the
-# routed database's stored guides, it stopped with GRT-0703 (no segment connects to the pin position) at the
-# first setup repair, in fp-9's ECO and again with the wires as the router wrote them. So the session first
-# routes every net globally, which leaves the detailed wires as they are; each round then takes the wires off
-# only the nets whose cells changed, and detailed routing routes those and keeps the rest. (fp-9's ECO instead
-# routed every net again in detail, which moved untouched nets and took setup from -0.79 to -1.60 ns by the
-# stage's own count.)
-# ECO_ROUNDS (default 3) bounds the rounds, for a run that must end by a given time.
-global_route -allow_congestion -congestion_report_file $build_dir/5_3_eco_global.rpt
-set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-set previous before
-for {set round 1} {$round <= $last_round} {incr round} {
-  if {[count_misses $previous] == 0} break
-  set before [cell_states]
-  remove_fillers
-  global_route -start_incremental
-  upsize_clock_buffers
-  buffer_slow_clock_pins 0.2
-  repair_modes round$round
-  legalize_changed $before
-  set changed [changed_cells $before]
-  set nets [nets_of $changed]
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "coastline: round $round: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
-  # Allow the overflow that the new cells bring, as the global-route stage does, and leave it to detailed
-  # routing: without it the incremental routing of fp-7 stopped with GRT-0232.
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_incremental$round.rpt
-  route_and_antennas
-  save_stage $build_dir/5_3_eco_round$round.odb
-  read_extracted round$round
-  write_timing_reports $build_dir/5_3_eco_round$round
-  write_corner_report $build_dir/5_3_eco_round$round.corners.rpt
-  set previous round$round
+set previous [expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}]
+read_extracted $previous
+if {$round == 1} {
+  write_timing_reports $build_dir/5_3_eco_before
+  write_corner_report $build_dir/5_3_eco_before.corners.rpt
 }
-count_misses final
+if {[count_misses $previous] == 0} {
+  puts "coastline: round $round: no miss left, nothing to repair"
+  close [open $build_dir/5_3_eco_round$round.met w]
+  exit
+}
 
-check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
+set before [cell_states]
+upsize_clock_buffers
+buffer_slow_clock_pins 0.2
+remove_fillers
+repair_modes round$round
+legalize_changed $before
+set changed [changed_cells $before]
+set nets [nets_of $changed]
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "coastline: round $round: [llength $changed] cells new, moved or resized; [dict size $nets] nets to route again"
+# Route the design globally (the nets that keep their wires keep them), allowing the overflow that the new cells
+# bring, as the global-route stage does; detailed routing clears it. Then route the nets without wires.
+global_route -allow_congestion -congestion_report_file $build_dir/5_3_eco_global$round.rpt
+route_and_antennas
+check_antennas -report_file $build_dir/5_3_eco_round${round}_antenna.rpt
 check_supplies
-save_stage $build_dir/5_3_eco.odb
+save_stage $build_dir/5_3_eco_round$round.odb
+
+read_extracted round$round
+write_timing_reports $build_dir/5_3_eco_round$round
+write_corner_report $build_dir/5_3_eco_round$round.corners.rpt
+count_misses round$round
