@@ -91,6 +91,26 @@ proc changed_cells {before} {
   return $changed
 }
 
+# The pins of every signal net, so that the nets whose pins change can be found: a buffer that repair removes
+# joins its output net's loads to its input net, whose cells need not change, so that net keeps a wire that
+# reaches none of its new pins. fp-9's first incremental round routed such a net with its old wire and detailed
+# routing stopped with DRT-0206 (a pin not reached) on it.
+proc net_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
 # Legalize only the new and resized cells, with every other cell held, so that the global routes of the
 # unchanged nets stay valid. With every cell free (a trial on fp-6), legalization moved 6,522 cells and the
 # incremental global routing of their nets ran for 40 minutes without finishing.
@@ -279,7 +299,19 @@ proc route_and_antennas {} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+  # If the detailed routing of the changed nets stops, route every signal net again on the same global routing,
+  # as fp-9's ECO did.
+  if {[catch {detailed_route -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1} message]} {
+    puts "coastline: detailed routing of the changed nets stopped ($message); every signal net is routed again"
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    puts "coastline: $rerouted nets to route again"
+    detailed_route -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+  }
   set antenna_rounds 0
   while {[check_antennas] > 0 && $antenna_rounds < 3} {
     remove_fillers
@@ -321,6 +353,7 @@ if {[count_misses $previous] == 0} {
 }
 
 set before [cell_states]
+set nets_before [net_states]
 upsize_clock_buffers
 buffer_slow_clock_pins 0.2
 remove_fillers
@@ -328,6 +361,14 @@ repair_modes round$round
 legalize_changed $before
 set changed [changed_cells $before]
 set nets [nets_of $changed]
+set joined 0
+dict for {name pins} [net_states] {
+  if {![dict exists $nets $name] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins)} {
+    dict set nets $name [$block findNet $name]
+    incr joined
+  }
+}
+puts "coastline: round $round: $joined nets with new or lost pins and no changed cell"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
