@@ -309,8 +309,8 @@ Not checked
 No typical corner is loaded in the flow, so clock slew is judged against
 sign-off's limit at typical only by sign-off. The ECO stage upsizes every
 clock buffer whose register pins see more than 0.2 ns of slew at the slow
-corner on extracted parasitics (13 in ``fp-6``), but it routes the design
-again afterwards, and sign-off of ``fp-6`` still found 60 register pins
+corner on extracted parasitics (13 in ``fp-6``), but ``fp-6``'s ECO routed the
+whole design again afterwards, and sign-off of ``fp-6`` still found 60 register pins
 over 150 ps at typical, up to 738 ps. In ``fp-7`` the pins over the limit
 (67 of 11,244) sat on leaf nets that the tree builder had clustered across
 a macro stack, so that one net ran round the stores (the lane 4 leaf net
