@@ -30,7 +30,7 @@ File                             Use                                            
                                  test pattern tools
 ``coastline_chip_pwr.v``         the same netlist with supply pins, for LVS     ``write_verilog -include_pwr_gnd``
                                  and power-aware tools
-``coastline_chip_<corner>.spef`` parasitics of every routed net                 ``extract_parasitics``, ``write_spef``
+``coastline_chip_<corner>.spef`` parasitics of every routed net                 ``extract_parasitics``, ``write_spef``, scaled
 ``coastline_chip_<corner>.lib``  timing model of the chip's ports in ``func``   ``write_timing_model``
 ``coastline_chip_<mode>.sdc``    the constraints of ``func``, ``mbist`` and     ``read_sdc`` of ``flow/sdc/<mode>.sdc``,
                                  ``shift`` in one file each                     ``write_sdc``
@@ -43,7 +43,9 @@ that loads only that corner's Liberty: the kit's standard cells, the I/O
 library that sign-off reads (``libs.ref/sg13g2_io``) and the four SRAM
 sizes, whose fast view is the kit's -55 C one. The session extracts the
 routed database with the platform's OpenRCX rules
-(``IHP_rcx_patterns.rules``), writes the SPEF, reads it back, reads
+(``IHP_rcx_patterns.rules``), scales the capacitance to the corner (1.12
+at the slow corner, 0.88 at the fast one, as sign-off's own SPEF of each
+corner does in its ``C_UNIT``), writes the SPEF, reads it back, reads
 ``flow/sdc/func.sdc`` and propagates the clocks before it writes the model.
 A model written with several corners loaded takes the slow corner's
 clock-to-output at the fast corner as well, which hides hold misses at the
@@ -51,13 +53,12 @@ board.
 
 Note the following about these views.
 
-* The kit's rules hold a single, nominal RC model, so the three SPEF files
-  carry the same wire parasitics and the corners differ only in the cells.
-  The nets between a signal bond pad and its pad cell, which join by
-  overlap without a routed wire, carry no parasitics.
-  Sign-off times the slow corner at maximum and the fast corner at minimum
-  RC, so the models are slightly faster than sign-off at the slow corner and
-  slightly slower at the fast one.
+* The kit's rules hold a single, nominal RC model. The three SPEF files
+  carry the same resistances and the nominal capacitance scaled by the
+  corner's factor in their ``C_UNIT`` line; a tool that ignores
+  ``C_UNIT`` reads the nominal values. The nets between a signal bond pad
+  and its pad cell, which join by overlap without a routed wire, carry no
+  parasitics.
 * The models are written from a copy of the constraints without
   ``set_driving_cell``, because ``write_timing_model`` would count the
   driver of the clock port into every arc. Your board's own drive then
@@ -297,9 +298,11 @@ Own checks                                   floorplan, scan shift, MBIST simula
                                              supply pass; clock fails on arrivals
 ============================================ ===============================================
 
-The design is not signed off. The hand-off views were built and read back
-from the final database of run ``fp-5``, which has the same floorplan but
-an older grid and no ECO. They have not been rebuilt from ``fp-7``.
+The design is not signed off. The hand-off views were built by ``make
+handoff`` from the final database of run ``fp-9e`` (the database of the
+README's sign-off run). Each corner's session read the same worst slack as
+sign-off: -0.594 ns setup at the slow corner and -0.034 ns hold at the fast
+one.
 
 These are not covered by the sign-off or the own checks.
 

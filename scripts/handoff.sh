@@ -75,7 +75,7 @@ done
 # Extract each corner and write its timing model, one corner a session
 for corner in "${corners[@]}"; do
   HANDOFF_CORNER=$corner openroad_session "$work/$corner.log" scripts/handoff/corner.tcl
-  rows+=("coastline_chip_$corner.spef	final	6_final.odb, extract_parasitics with $(basename "$RCX_RULES"), write_spef")
+  rows+=("coastline_chip_$corner.spef	final	6_final.odb, extract_parasitics with $(basename "$RCX_RULES"), write_spef, C_UNIT scaled to the corner")
   rows+=("coastline_chip_$corner.lib	final	6_final.odb, $corner Liberty, coastline_chip_$corner.spef, flow/sdc/func.sdc without set_driving_cell, write_timing_model")
 done
 

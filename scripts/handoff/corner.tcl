@@ -10,7 +10,17 @@ read_corner_libraries $corner
 puts "coastline: $corner: extracting parasitics"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $handoff/coastline_chip_$corner.spef
+# Scale the capacitance to the corner, as sign-off does (slow 1.12, fast 0.88 times nominal in its SPEF's
+# C_UNIT; the same scaling as the timing ECO's, flow/stages/eco.tcl). The resistance is the extraction's.
+set scale [dict get {slow 1.12 typ 1 fast 0.88} [lindex [split $corner _] 0]]
+write_spef $handoff/coastline_chip_${corner}_nominal.spef
+exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $handoff/coastline_chip_${corner}_nominal.spef \
+  > $handoff/coastline_chip_$corner.spef
+file delete $handoff/coastline_chip_${corner}_nominal.spef
+if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $handoff/coastline_chip_$corner.spef}]} {
+  error "the capacitance unit of the $corner SPEF was not scaled to $scale"
+}
+puts "coastline: $corner: capacitance scaled by $scale"
 read_spef $handoff/coastline_chip_$corner.spef
 report_parasitic_annotation
 
