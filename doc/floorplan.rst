@@ -308,6 +308,18 @@ spacing. On ``fp-5``'s scan database the same 86 connections are joined,
 with 357 fewer cuts, no overlapping cut pair (294 before) and no pair
 closer than 1.06 um (770 before).
 
+On the north and south sides the stage narrows a connection's TopMetal1
+continuation to keep 3 um from the other net, but draws the row of TopVia2
+cuts onto the pad's TopMetal2 stub across the stub's whole width. The cuts
+past the continuation's end then keep only their own 1.9 um TopMetal1
+enclosures, 0.06 um apart, and the kit's deck found 15 TM1.b markers there
+in ``fp-9``. The final stage (``plate_pad_join_cuts`` in
+``flow/stages/final.tcl``) draws a TopMetal1 plate over each such row, no
+wider than the row, so that no shape comes nearer the other net than the
+enclosures did; it stops if one would come within 1.64 um. The fix sits in
+the final stage rather than here so that the placed and routed stages of
+``fp-9`` stayed valid. ``fp-9e``'s GDS has no DRC marker.
+
 The Metal5 straps over the logic are a grid of their own (``logic_grid`` in
 ``flow/stages/pdn.tcl``), with no rails. ``pdngen`` expects the rails of a
 grid to reach the first strap layer above them. A horizontal Metal5 strap

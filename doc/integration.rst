@@ -261,9 +261,10 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
-Total power, ``func``, workload              92.97 mW          sign-off ``power`` of ``fp-7``'s final database
-Total power, ``func``, workload              92.40 mW          sign-off ``power`` of ``fp-7``'s routed database
+Total power, ``func``, workload              92.56 mW          sign-off ``power`` of ``fp-9e``'s final database
+Total power, ``func``, workload              92.28 mW          sign-off ``power`` of ``fp-9``'s routed database
                                                                (before the ECO)
+Total power, ``func``, workload              92.97 mW          sign-off ``power`` of ``fp-7``'s final database
 Total power, ``func``, old workload          89.31 mW          sign-off ``power`` of ``fp-6``'s final database
 ============================================ ================= ===============================================
 
@@ -277,25 +278,23 @@ Sign-off coverage
 
 ``make signoff`` runs the whole ``signoff run`` on the final database and
 GDS, followed by the project's own checks of the floorplan, the clock
-trunk and arrivals, IR drop and supply EM, and the scan shift simulation.
+trunk and arrivals, IR drop and supply EM, the scan shift simulation, the
+MBIST simulation and the four-state reset simulation.
 
 ============================================ ===============================================
-Check                                        Run ``fp-7``
+Check                                        Run ``fp-9e`` (``make signoff``)
 ============================================ ===============================================
-Function (bench, coverage, mutants)          pass on the committed RTL and cases (``fp-6e``,
-                                             ``make ci``); not rerun on ``fp-7``
+Function (bench, coverage, mutants)          pass
 Gate-level simulation                        passes
 Logic (size, equiv, rtl, structure,          all pass
 crossings)
-Layout (placement, macros, grid, routing,    all pass (routing and parasitics fail only on
-antenna, power, ir, parasitics)              their stale ``fp-6`` pending rows)
-Decks (drc, lvs)                             lvs passes; drc not run on
-                                             ``fp-7`` (it passes on ``fp-6``'s routed
-                                             database)
+Layout (placement, macros, grid, routing,    all pass
+antenna, power, ir, parasitics)
+Decks (drc, lvs)                             both pass (the kit's main DRC rules; the extra
+                                             rules were not run on ``fp-9e``)
 Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
 constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
-Own checks                                   floorplan, scan shift, MBIST simulation and
-                                             supply pass; clock fails on arrivals
+Own checks                                   OWNTABLE
 ============================================ ===============================================
 
 The design is not signed off. The hand-off views were built by ``make

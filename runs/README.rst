@@ -64,6 +64,7 @@ fp-6e     2026-12-24 ECO, GDS, partial sign-off   -0.45     -3.85     -2.12    0
 fp-7      2026-12-24 ECO, GDS, partial sign-off   -0.90     -6.00     -3.13    0           0      --            --      --
 fp-8      2026-12-24 ECO round 1, stopped         -0.90     --        -0.72    0           0      --            --      --
 fp-9      2026-12-24 ECO, GDS, sign-off           -2.26     -9.22     -0.40    12          0      --            --      --
+fp-9e     2026-12-24 ECO 2 rounds, GDS, sign-off  -2.26     -9.22     -0.40    12          0      --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -130,9 +131,14 @@ fp-8      clock cells moved to their pins after the tree's legalization, the
 fp-9      the flow of ``fp-8`` from an empty folder, the ECO's round 1
           without incremental global routing; whole sign-off of its routed
           database, timing sign-off of its final database
+fp-9e     ``fp-9``'s routed database through the ECO of commit ``de9a785`` (a
+          session a round, corner-scaled extraction in a session of its own,
+          only changed nets routed again; two rounds), TopMetal1 plates at the
+          pad joins in the final stage, ``make signoff``; the timing columns
+          are ``fp-9``'s global route, which it shares
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-9``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-9e``. ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.
