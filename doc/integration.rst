@@ -294,7 +294,8 @@ Decks (drc, lvs)                             both pass (the kit's main DRC rules
                                              rules were not run on ``fp-9e``)
 Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
 constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
-Own checks                                   OWNTABLE
+Own checks                                   floorplan, supply, scan shift, MBIST and reset
+                                             simulations pass; clock fails on arrivals
 ============================================ ===============================================
 
 The design is not signed off. The hand-off views were built by ``make
