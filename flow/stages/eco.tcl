@@ -17,6 +17,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] special.tcl]
+source [file join [file dirname [info script]] routed_fixes.tcl]
 foreach name {ECO_ROUND ECO_INPUT} {
   if {![info exists ::env($name)]} {
     error "eco.tcl needs $name (flow/stages/eco.sh sets it)"
@@ -129,11 +130,13 @@ proc legalize_changed {before} {
   }
 }
 
-# Upsize the clock buffers whose routed nets give a register clock pin more than 0.2 ns of slew at the slow
-# corner, which keeps it under the 150 ps limit at the typical one. repair_design leaves clock nets alone, and
-# the tree builder leaves some buffers far from the sinks that they drive.
-proc upsize_clock_buffers {} {
-  set clock_slew_limit 0.2
+# Upsize the clock buffers whose routed nets give a register clock pin more than the limit of slew at the slow
+# corner. repair_design leaves clock nets alone, and the tree builder leaves some buffers far from the sinks
+# that they drive. A limit of 0.2 ns left fp-9e at 159 ps at the typical corner (0.189 ns at the slow one, on
+# lane 4's shifted_re): the typical corner's clock slew is about 0.84 of the slow one's on these nets, so
+# 0.16 ns keeps the typical corner near 135 ps, under its 150 ps limit.
+set clock_slew_limit 0.16
+proc upsize_clock_buffers {clock_slew_limit} {
   set upsized [dict create]
   set left {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
@@ -263,19 +266,22 @@ proc count_misses {tag} {
 # Setup repair swaps no pins here: a swapped pin leaves the net's routed wire ending at the other pin, and the
 # incremental global router then stops with GRT-0703 (no segment connects to the pin position), as fp-9's
 # round 1 did after 23 swaps in func.
+# fp-9e's second round repaired hold with a 0.05 ns margin on estimated wires and ended at -0.034 ns at the
+# fast corner once the new cells were routed: the margin is 0.1 ns.
+set ::hold_margin 0.1
 proc repair_modes {tag} {
   global build_dir
   guard_hold_repair
   repair_electrical
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
 
   read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
   set_propagated_clock [all_clocks]
   guard_hold_repair
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_mbist.corners.rpt
 
   # The shift mode's multicycle paths on the SPI ports stay in the session after it, which only eases this
@@ -283,13 +289,13 @@ proc repair_modes {tag} {
   replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
   write_corner_report $build_dir/5_3_eco_${tag}_shift_before.corners.rpt
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_shift.corners.rpt
 
   replace_clocks $::env(PROJECT_DIR)/flow/sdc/flow.sdc
   repair_electrical
   # hold again, since the electrical repair's buffers can speed up short paths
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_repaired.corners.rpt
 }
 
@@ -354,8 +360,12 @@ if {[count_misses $previous] == 0} {
 
 set before [cell_states]
 set nets_before [net_states]
-upsize_clock_buffers
-buffer_slow_clock_pins 0.2
+upsize_clock_buffers $clock_slew_limit
+buffer_slow_clock_pins $clock_slew_limit
+# fixes that read the extracted wires (flow/stages/routed_fixes.tcl)
+balance_decimator_capture
+remove_setup_chains
+repair_routed_electrical
 remove_fillers
 repair_modes round$round
 legalize_changed $before
