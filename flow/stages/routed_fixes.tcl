@@ -176,14 +176,15 @@ proc routed_is_macro {cell} {
 # Repair the misses that routed_electrical_misses finds, each at the net whose routed wire causes it:
 # - an SRAM input over the macro's slew limit gets a buf_4 beside it, so that the routed wire up to the pin is
 #   short (CF0's A_ADDR[3] in fp-9e: 0.81 ns at the slow corner against 0.60);
-# - a net over the load limit has its loads split in two halves along its wider side, each behind a buf_4 at
-#   the half's centre (fanout30308 in fp-9e: 0.39 pF on a buf_1 across 850 um);
-# - any other slew miss is a weak gate driving a long routed wire, which gets a buf_8 beside the driver.
+# - any other miss is a weak driver on a long routed wire: a buffer that drives it becomes a buf_8 (the load
+#   limit is the driving pin's own, 0.3 pF on a buf_1), and any other driver gets a buf_8 beside it. fp-9f's
+#   round 3 split such nets' loads in two halves instead; the driver kept a buf_1 and its wires to the two new
+#   buffers, and fanout30307 still drove 0.39 pF.
 # Clock nets are left to upsize_clock_buffers and buffer_slow_clock_pins.
 proc repair_routed_electrical {} {
   set misses [routed_electrical_misses]
   set macro_buffers 0
-  set split_buffers 0
+  set upsized 0
   set driver_buffers 0
   set index 0
   dict for {net_name entries} $misses {
@@ -201,12 +202,8 @@ proc repair_routed_electrical {} {
     }
     if {[llength $loads] == 0} continue
     set macro_pins {}
-    set load_miss 0
     foreach entry $entries {
       lassign $entry pin kind
-      if {$kind eq "load"} {
-        set load_miss 1
-      }
       if {[get_property $pin direction] eq "input" && [routed_is_macro [get_cells -of_objects $pin]] \
             && $pin ni $macro_pins} {
         lappend macro_pins $pin
@@ -219,31 +216,9 @@ proc repair_routed_electrical {} {
         incr index
         incr macro_buffers
       }
-    } elseif {$load_miss && [llength $loads] >= 2} {
-      set points {}
-      set xs {}
-      set ys {}
-      foreach load $loads {
-        lassign [routed_pin_xy $load] x y
-        lappend points [list $load $x $y]
-        lappend xs $x
-        lappend ys $y
-      }
-      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-      set points [lsort -integer -index $axis $points]
-      set half [expr {[llength $points] / 2}]
-      foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-        set part_pins {}
-        foreach point $part {
-          lappend part_pins [lindex $point 0]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $part_pins \
-          -location [routed_um [routed_centroid $part_pins]] -buffer_name u_routed_fix \
-          -net_name routed_fix
-        incr index
-        incr split_buffers
-      }
+    } elseif {[regexp {^sg13g2_buf_[124]$} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      replace_cell [get_cells -of_objects $driver] sg13g2_buf_8
+      incr upsized
     } else {
       insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads \
         -location [routed_um [routed_pin_xy $driver]] -buffer_name u_routed_fix -net_name routed_fix
@@ -252,5 +227,5 @@ proc repair_routed_electrical {} {
     }
   }
   puts "coastline: routed electrical misses on [dict size $misses] nets: $macro_buffers buffers at SRAM pins,\
-    $split_buffers at split loads, $driver_buffers beside weak drivers"
+    $upsized buffers upsized, $driver_buffers buffers beside weak drivers"
 }
