@@ -287,6 +287,39 @@ generated core/4 clock. With both corners in one session the generated
 clock gets the slow corner's latency up to its mux at the fast corner too,
 so that miss is not repaired here; sign-off times each corner on its own.
 
+Arrivals on the final database
+------------------------------
+
+``scripts/check_clock.py`` holds every register within 300 ps of the mean
+late arrival and every SRAM clock pin within 500 ps of it. On ``fp-9e``'s
+final database (the ECO's round-2 SPEF, slow corner, 11,000 register clock
+pins, mean 4.367 ns) 764 registers lie outside the window, almost all in
+two lanes, and in whole trees rather than single leaves:
+
+======================== ================ ================
+Registers                Slow corner (ns) Fast corner (ns)
+======================== ================ ================
+lane 3, every group      -0.11 to +0.08   -0.01 to +0.09
+lane 4, ``result``       +0.45            +0.32
+lane 4, ``accumulator``  +0.51 to +0.52   +0.33 to +0.34
+lane 4, ``product``      +0.99 to +1.16   +0.68 to +0.73
+lane 5, every group      +0.26 to +1.07   +0.39 to +0.62
+======================== ================ ================
+
+(arrivals less the mean of each corner). Lane 4's tree alone spreads
+0.71 ns at the slow corner, more than the 0.6 ns window: its upper levels
+drive long wires (``clkbuf_regs_13_clk``, a ``buf_8``, drives 0.26 pF, and
+``clkbuf_3_0__f`` 0.42 pF to leaves that sit across the macro stack next to
+the ``product`` registers), and its branch carries three delay cells
+(1.46 ns) that balancing put in before those wires were routed. Taking a
+delay cell out moves the whole lane and leaves its own spread, so the ECO
+on the routed database does not repair this; it needs the lane's tree built
+again with its leaves on one side of the stack (clock tree stage), which has
+not been done. The item stays open in ``signoff/pending`` (``check_clock``).
+The decimator's ``partial_high`` registers that ``fp-9f``'s ECO clocks later
+on purpose (``balance_decimator_capture`` in
+``flow/stages/routed_fixes.tcl``) also leave the window, by design.
+
 Tool problems
 -------------
 
@@ -308,15 +341,16 @@ Not checked
 
 No typical corner is loaded in the flow, so clock slew is judged against
 sign-off's limit at typical only by sign-off. The ECO stage upsizes every
-clock buffer whose register pins see more than 0.2 ns of slew at the slow
-corner on extracted parasitics (13 in ``fp-6``), but ``fp-6``'s ECO routed the
+clock buffer whose register pins see more than 0.16 ns of slew at the slow
+corner on extracted parasitics (0.2 ns until ``fp-9e``, which left 159 ps at
+typical on 13 pins; 13 buffers in ``fp-6``), but ``fp-6``'s ECO routed the
 whole design again afterwards, and sign-off of ``fp-6`` still found 60 register pins
 over 150 ps at typical, up to 738 ps. In ``fp-7`` the pins over the limit
 (67 of 11,244) sat on leaf nets that the tree builder had clustered across
 a macro stack, so that one net ran round the stores (the lane 4 leaf net
 carried 0.46 pF). Upsizing its driver does not help such a net, so each ECO
 round now also runs ``buffer_slow_clock_pins``
-(``flow/stages/eco.tcl``): it groups the register clock pins over 0.2 ns of
+(``flow/stages/eco.tcl``): it groups the register clock pins over 0.16 ns of
 slow-corner slew on each leaf net by 80 um of distance and puts one
 ``sg13g2_buf_16`` in front of each group, at the group's centre. The cause,
 leaf clusters that span a macro, lies in the tree builder's clustering and

@@ -1,8 +1,8 @@
 # coastline timing ECO on the routed database: one round
 
 # Repair the setup, hold and electrical misses that are left after detailed routing, with parasitics extracted
-# from the routed wires. flow/stages/eco.sh runs up to three rounds, each in an OpenROAD session of its own
-# (ECO_ROUND, ECO_INPUT): a round reads the database that the round before wrote (the routed database for
+# from the routed wires. flow/stages/eco.sh runs up to four rounds (ECO_ROUNDS), each in an OpenROAD session
+# of its own (ECO_ROUND, ECO_INPUT): a round reads the database that the round before wrote (the routed database for
 # round 1), extracts its wires, counts the misses and stops if there are none; else it repairs every mode,
 # legalizes only the new and resized cells with every other cell held, takes the wires off the nets whose cells
 # changed, routes the design globally and routes those nets in detail while the other wires stay, and repairs
