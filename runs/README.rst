@@ -65,6 +65,8 @@ fp-7      2026-12-24 ECO, GDS, partial sign-off   -0.90     -6.00     -3.13    0
 fp-8      2026-12-24 ECO round 1, stopped         -0.90     --        -0.72    0           0      --            --      --
 fp-9      2026-12-24 ECO, GDS, sign-off           -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9e     2026-12-24 ECO 2 rounds, GDS, sign-off  -2.26     -9.22     -0.40    12          0      --            --      --
+fp-9f     2026-12-25 ECO round 3, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
+fp-9g     2026-12-25 ECO round 4, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -136,9 +138,15 @@ fp-9e     ``fp-9``'s routed database through the ECO of commit ``de9a785`` (a
           only changed nets routed again; two rounds), TopMetal1 plates at the
           pad joins in the final stage, ``make signoff``; the timing columns
           are ``fp-9``'s global route, which it shares
+fp-9f     ``fp-9e``'s round-2 database through ECO round 3 of commit
+          ``9c62e62`` (fixes that read the extracted wires:
+          ``flow/stages/routed_fixes.tcl``); timing columns as ``fp-9e``
+fp-9g     ``fp-9f``'s round-3 database through ECO round 4 of commit
+          ``d3f93a5`` (routed load misses fixed at the driver); timing
+          columns as ``fp-9e``
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-9e``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-9g``. ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.
