@@ -318,7 +318,8 @@ in ``fp-9``. The final stage (``plate_pad_join_cuts`` in
 wider than the row, so that no shape comes nearer the other net than the
 enclosures did; it stops if one would come within 1.64 um. The fix sits in
 the final stage rather than here so that the placed and routed stages of
-``fp-9`` stayed valid. ``fp-9e``'s GDS has no DRC marker.
+``fp-9`` stayed valid. The GDS of ``fp-9e``, ``fp-9f`` and ``fp-9g`` has no
+DRC marker.
 
 The Metal5 straps over the logic are a grid of their own (``logic_grid`` in
 ``flow/stages/pdn.tcl``), with no rails. ``pdngen`` expects the rails of a

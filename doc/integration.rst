@@ -261,6 +261,7 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
+Total power, ``func``, workload              93.07 mW          sign-off ``power`` of ``fp-9g``'s final database
 Total power, ``func``, workload              92.56 mW          sign-off ``power`` of ``fp-9e``'s final database
 Total power, ``func``, workload              92.28 mW          sign-off ``power`` of ``fp-9``'s routed database
                                                                (before the ECO)
@@ -282,7 +283,7 @@ trunk and arrivals, IR drop and supply EM, the scan shift simulation, the
 MBIST simulation and the four-state reset simulation.
 
 ============================================ ===============================================
-Check                                        Run ``fp-9e`` (``make signoff``)
+Check                                        Run ``fp-9g`` (``scripts/signoff.sh``)
 ============================================ ===============================================
 Function (bench, coverage, mutants)          pass
 Gate-level simulation                        passes
@@ -291,18 +292,20 @@ crossings)
 Layout (placement, macros, grid, routing,    all pass
 antenna, power, ir, parasitics)
 Decks (drc, lvs)                             both pass (the kit's main DRC rules; the extra
-                                             rules were not run on ``fp-9e``)
-Timing (slack, clocks, electrical, sdc,      sdc, constrained and exceptions pass; slack,
-constrained, exceptions)                     clocks and electrical open (``signoff/pending``)
+                                             rules were not run on ``fp-9g``)
+Timing (slack, clocks, electrical, sdc,      all pass
+constrained, exceptions)
 Own checks                                   floorplan, supply, scan shift, MBIST and reset
                                              simulations pass; clock fails on arrivals
 ============================================ ===============================================
 
-The design is not signed off. The hand-off views were built by ``make
-handoff`` from the final database of run ``fp-9e`` (the database of the
-README's sign-off run). Each corner's session read the same worst slack as
-sign-off: -0.594 ns setup at the slow corner and -0.034 ns hold at the fast
-one.
+The whole ``signoff run`` of ``fp-9g`` ended ``SIGNOFF PASS``; its own
+clock check fails on arrivals, and the database was not made from a clean
+checkout (README, "Status"). The hand-off views were built by ``make
+handoff`` from the final database of run ``fp-9g`` (the database of the
+README's sign-off run). The corner sessions read +0.052 ns setup at the
+slow corner and +0.082 ns hold at the fast one; sign-off read +0.0517 and
++0.0809 ns.
 
 These are not covered by the sign-off or the own checks.
 
