@@ -311,14 +311,58 @@ lane 5, every group      +0.26 to +1.07   +0.39 to +0.62
 drive long wires (``clkbuf_regs_13_clk``, a ``buf_8``, drives 0.26 pF, and
 ``clkbuf_3_0__f`` 0.42 pF to leaves that sit across the macro stack next to
 the ``product`` registers), and its branch carries three delay cells
-(1.46 ns) that balancing put in before those wires were routed. Taking a
-delay cell out moves the whole lane and leaves its own spread, so the ECO
-on the routed database does not repair this; it needs the lane's tree built
-again with its leaves on one side of the stack (clock tree stage), which has
-not been done. The item stays open in ``signoff/pending`` (``check_clock``).
-The decimator's ``partial_high`` registers that ``fp-9f``'s ECO clocks later
-on purpose (``balance_decimator_capture`` in
-``flow/stages/routed_fixes.tcl``) also leave the window, by design.
+(1.46 ns) that balancing put in before those wires were routed.
+
+Balancing on the routed wires
+-----------------------------
+
+The clock tree stage balances on placement estimates, which take a wire
+straight over a macro; routed, the wire goes round it, and the three delay
+cells above lane 4's register tree were put in for wires that came out
+longer. The ECO stage therefore balances the tree again on the extracted
+wires, at the start of each round (``balance_routed_clock`` in
+``flow/stages/routed_fixes.tcl``), before the electrical and timing repairs
+of the round:
+
+* It reads the tree from the ``clk`` pad down through buffers, delay cells,
+  inverters and clock gates; the clock muxes and what lies below them, and
+  the trunk, are left alone. Arrivals are the late rising edges at both
+  corners, less the register mean of each corner, as
+  ``scripts/check_clock.py`` takes them.
+* From the top down, a balancing delay cell comes out where the latest
+  register below it is more than 0.22 ns after the mean (at either corner)
+  and stays no earlier than -0.2 ns once the cell's measured delay is gone.
+* Then, from the top down, a node (a buffer, gate or register) whose
+  registers span more than 0.22 ns from the mean gets the combination of
+  up to three long (``dlygate4sd3_1``) and two short (``dlygate4sd1_1``)
+  delay cells in front of its clock input that centres its registers best,
+  as long as none of them ends later than +0.2 ns. The cells stand at the
+  node's input pin. Their delays are the medians measured on the tree (on
+  ``fp-9g``: 0.604 ns slow and 0.260 ns fast for the long cell, 0.229 and
+  0.092 ns for the short).
+* An SRAM clock pin more than 0.45 ns from the register mean gets delay
+  cells at the pin, toward 0.25 ns before the mean.
+
+The pass predicts each register's new arrival from the cells' measured
+delays; it runs once per round, since timing the changed tree again would
+read placement estimates on every net whose pins changed. On ``fp-9g``'s
+round-4 database, one pass predicted no register outside the window, but
+timed again with the changed nets estimated, 58 were (lane 4 at -0.44 ns,
+whose removed cells had driven 0.26 pF of routed wire, estimated at a
+fraction of that), and a second pass on those figures left 66. The next
+round measures the routed result and corrects from there. The round's miss
+count (``count_misses`` in ``flow/stages/eco.tcl``) includes the registers
+and SRAM clock pins outside the check's windows, so a round with only clock
+misses left is not taken as clean.
+
+The decimator's ``partial_high`` registers behind
+``balance_decimator_capture``'s delay cells are left out: they are clocked
+about 0.7 ns after the mean on purpose, for the multiplier's path into them.
+A trial round on ``fp-9g`` that took those cells out as well and balanced the
+decimator's tree ended its repairs at -0.717 ns of setup slack on
+``partial_high[38]`` (11 endpoints), against +0.05 ns with them. These
+registers therefore stay outside ``scripts/check_clock.py``'s window, and
+the item stays open in ``signoff/pending`` for them.
 
 Tool problems
 -------------

@@ -255,8 +255,10 @@ proc count_misses {tag} {
     }
   }
   close $file
-  puts "coastline: $tag: $misses timing endpoints and $electrical slew or load pins miss"
-  return [expr {$misses + $electrical}]
+  # clock arrivals outside scripts/check_clock.py's windows (flow/stages/routed_fixes.tcl)
+  set clock [clock_measure]
+  puts "coastline: $tag: $misses timing endpoints, $electrical slew or load pins and $clock clock pins miss"
+  return [expr {$misses + $electrical + $clock}]
 }
 
 # One repair of every mode: electrical first, then setup and hold in the flow's constraints (func with scan_en
@@ -363,6 +365,7 @@ set nets_before [net_states]
 upsize_clock_buffers $clock_slew_limit
 buffer_slow_clock_pins $clock_slew_limit
 # fixes that read the extracted wires (flow/stages/routed_fixes.tcl)
+balance_routed_clock
 balance_decimator_capture
 remove_setup_chains
 repair_routed_electrical

@@ -52,7 +52,10 @@ proc routed_driver_cell {pin} {
 # where its hold slack at the fast corner is at least 0.5 ns, else dlygate4sd1_1, about 0.35 and 0.15 ns.
 # Registers with less hold slack than that keep their clock. The low bits, whose adder paths are short (0.34
 # ns of hold slack at the fast corner on partial_high[1] in fp-9e), keep theirs. The hold repair that follows
-# in the round times what is left.
+# in the round times what is left. These registers leave scripts/check_clock.py's window on purpose (0.7 ns after
+# the register mean at the slow corner in fp-9g), and balance_routed_clock leaves them out: with their delay cells
+# taken out and the decimator's tree balanced, ECO round 5 on fp-9g's database ended its repairs at -0.717 ns of
+# setup slack on partial_high[38] (11 endpoints), against +0.05 ns with them.
 proc balance_decimator_capture {} {
   set registers [get_cells {u_core.u_decimator.partial_high[*]*}]
   if {[llength $registers] == 0} {
@@ -74,6 +77,7 @@ proc balance_decimator_capture {} {
     set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
     # a register that a round before balanced keeps its delay cell and gets no second one
     if {[string match "u_clock_capture*" [get_full_name [routed_driver_cell $clock_pin]]]} continue
+
     dict lappend groups [list [get_full_name [get_nets -of_objects $clock_pin]] $delay] $clock_pin
   }
   set added 0
@@ -228,4 +232,371 @@ proc repair_routed_electrical {} {
   }
   puts "coastline: routed electrical misses on [dict size $misses] nets: $macro_buffers buffers at SRAM pins,\
     $upsized buffers upsized, $driver_buffers buffers beside weak drivers"
+}
+
+# Clock arrivals on the extracted wires. The clock tree stage balances its groups on placement estimates, which
+# take a wire straight over a macro; routed, the wire goes round it. In fp-9g's sign-off, lane 4's register tree
+# (leaves on both sides of the delay-line stores) was clocked 0.58 to 1.16 ns after the register mean at the
+# slow corner, behind three balancing delay cells (about 1.4 ns) put in on the estimate, and lane 5's 0.30 to
+# 1.04 ns; the coefficient store's read registers +0.41 to +0.46 ns, the matrix registers -0.33 ns.
+# scripts/check_clock.py holds registers within 0.3 ns of the mean and SRAM clock pins within 0.5 ns, at the
+# slow and fast corners. The procs below read the tree from the clk pad down (buffers, delay cells, inverters and
+# clock gates; clock muxes and what lies below them are left alone) and move whole subtrees:
+# - a balancing delay cell comes out where the latest register below it is late and stays within the target
+#   once the cell's own delay is gone;
+# - then, from the top, a node whose registers are all early by more than the target gets delay cells in front
+#   of its input, the combination of the long and the short cell that centres them best;
+# - an SRAM clock pin outside its window gets delay cells at the pin.
+# The decimator's capture registers behind balance_decimator_capture's delay cells are left out (see there).
+# Each cell's delay is measured on the extracted wires (a removed cell takes its own; an added one the median
+# of its kind). The shifts are estimates: the next round measures again on the new routes.
+set ::clock_target 0.2
+set ::clock_act 0.22
+set ::clock_macro_window 0.45
+set ::clock_macro_aim -0.25
+
+proc clock_sta_pin {iterm} {
+  return [sta::find_pin "[string map [list "\\" ""] [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# The late rising edge of clk at the pin at each corner, as {slow fast} in ns, or {} where it has none.
+proc clock_arrival {pin} {
+  set period [get_property [get_clocks clk] period]
+  set found [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return {}
+  }
+  set iterator [$vertex path_iterator rise max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    set tag [$path tag]
+    if {[lindex $tag 3] ne "clk" || ![string match "*(clock prop)*" $tag]} continue
+    set corner [lindex $tag 1]
+    set edge [expr {[lindex $tag 4] eq "^" ? 0.0 : $period / 2.0}]
+    set value [expr {[$path arrival] * 1e9 - $edge}]
+    if {![dict exists $found $corner] || $value > [dict get $found $corner]} {
+      dict set found $corner $value
+    }
+  }
+  $iterator finish
+  if {![dict exists $found slow] || ![dict exists $found fast]} {
+    return {}
+  }
+  return [list [dict get $found slow] [dict get $found fast]]
+}
+
+# The tree below the clk pad: ::clock_children (node to child keys), ::clock_kind (cell, reg or macro),
+# ::clock_iterm (the node's clock input). A key is the instance name, with the pin for an SRAM's two clocks.
+proc clock_read_tree {} {
+  set block [ord::get_db_block]
+  set ::clock_children [dict create]
+  set ::clock_kind [dict create]
+  set ::clock_iterm [dict create]
+  set queue [list [list ROOT [[[$block findInst u_pad_clk] findITerm p2c] getNet]]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] parent net
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        set kind macro
+        set key [$inst getName]/$pin
+      } elseif {[string match "u_clock_capture*" [$inst getName]]} {
+        # the decimator's capture registers, clocked later on purpose (balance_decimator_capture)
+        continue
+      } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_|s?lgcp_)} [$master getName]]} {
+        set kind cell
+        set key [$inst getName]
+      } elseif {$pin eq "CLK" && ![regexp {^sg13g2_mux} [$master getName]]} {
+        set kind reg
+        set key [$inst getName]
+      } else {
+        continue
+      }
+      dict lappend ::clock_children $parent $key
+      dict set ::clock_kind $key $kind
+      dict set ::clock_iterm $key $iterm
+      if {$kind eq "cell"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list $key [$output getNet]]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Register and SRAM clock arrivals less the register mean of each corner: ::clock_offset (key to {slow fast}).
+proc clock_read_offsets {} {
+  set ::clock_offset [dict create]
+  set sums {0.0 0.0}
+  set count 0
+  dict for {key kind} $::clock_kind {
+    if {$kind eq "cell"} continue
+    set arrival [clock_arrival [clock_sta_pin [dict get $::clock_iterm $key]]]
+    if {$arrival eq ""} continue
+    dict set ::clock_offset $key $arrival
+    if {$kind eq "reg"} {
+      set sums [list [expr {[lindex $sums 0] + [lindex $arrival 0]}] [expr {[lindex $sums 1] + [lindex $arrival 1]}]]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock_read_offsets: no register has a clk arrival"
+  }
+  set ::clock_mean [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
+  dict for {key arrival} $::clock_offset {
+    dict set ::clock_offset $key [list [expr {[lindex $arrival 0] - [lindex $::clock_mean 0]}] \
+      [expr {[lindex $arrival 1] - [lindex $::clock_mean 1]}]]
+  }
+  return $count
+}
+
+# Registers below a node: {lo_slow hi_slow lo_fast hi_fast count}.
+proc clock_span {key} {
+  set span {1e9 -1e9 1e9 -1e9 0}
+  set stack [list $key]
+  while {[llength $stack] > 0} {
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set kind [dict get $::clock_kind $node]
+    if {$kind eq "reg"} {
+      if {![dict exists $::clock_offset $node]} continue
+      lassign [dict get $::clock_offset $node] slow fast
+      lassign $span a b c d n
+      set span [list [expr {min($a, $slow)}] [expr {max($b, $slow)}] [expr {min($c, $fast)}] [expr {max($d, $fast)}] [incr n]]
+    } elseif {$kind eq "cell" && [dict exists $::clock_children $node]} {
+      lappend stack {*}[dict get $::clock_children $node]
+    }
+  }
+  return $span
+}
+
+proc clock_shift {key slow fast} {
+  set stack [list $key]
+  while {[llength $stack] > 0} {
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $::clock_offset $node]} {
+      lassign [dict get $::clock_offset $node] s f
+      dict set ::clock_offset $node [list [expr {$s + $slow}] [expr {$f + $fast}]]
+    }
+    if {[dict exists $::clock_children $node]} {
+      lappend stack {*}[dict get $::clock_children $node]
+    }
+  }
+}
+
+# Registers outside the check's windows: 0.3 ns of the mean, SRAM clock pins 0.5 ns.
+proc clock_outside {} {
+  set registers 0
+  set macros 0
+  dict for {key offset} $::clock_offset {
+    lassign $offset slow fast
+    if {[dict get $::clock_kind $key] eq "reg"} {
+      if {abs($slow) > 0.3 || abs($fast) > 0.3} {
+        incr registers
+      }
+    } elseif {abs($slow) > 0.5 || abs($fast) > 0.5} {
+      incr macros
+    }
+  }
+  return [list $registers $macros]
+}
+
+# The worst distance from the mean once a span is shifted.
+proc clock_cost {span slow fast} {
+  lassign $span a b c d
+  return [expr {max(abs($a + $slow), abs($b + $slow), abs($c + $fast), abs($d + $fast))}]
+}
+
+# A node where delay may go in front: not the trunk (held, dont_touch) and not a cell fed by it.
+proc clock_node_free {key} {
+  set iterm [dict get $::clock_iterm $key]
+  set net [$iterm getNet]
+  return [expr {![$net isSpecial] && ![$net isDoNotTouch] && ![[$iterm getInst] isDoNotTouch]}]
+}
+
+# Put count cells of the kind in front of the node's clock input, beside it.
+proc clock_insert_delay {key cell count} {
+  set pin [clock_sta_pin [dict get $::clock_iterm $key]]
+  set location [routed_um [routed_pin_xy $pin]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location $location -buffer_name u_clock_rebalance -net_name clock_rebalance
+    set pin [get_pins -of_objects [routed_driver_cell $pin] -filter "direction==input"]
+  }
+}
+
+# The tree and its arrivals as they stand. The path iterator reads arrivals only after a timing update, which the
+# latency report starts.
+proc clock_measure {} {
+  report_clock_latency -clocks clk -scenes slow > /dev/null
+  report_clock_latency -clocks clk -scenes fast > /dev/null
+  clock_read_tree
+  set registers [clock_read_offsets]
+  lassign [clock_outside] out_registers out_macros
+  puts [format "coastline: clock arrivals: %d registers, mean %.3f ns slow and %.3f ns fast; %d registers and %d SRAM clock pins outside the windows" \
+    $registers {*}$::clock_mean $out_registers $out_macros]
+  return [expr {$out_registers + $out_macros}]
+}
+
+# One pass per ECO round, on the extracted wires. The arrivals after it are estimates: a net whose pins change
+# loses its extracted wire for a placement estimate, which takes no detour round a macro. On fp-9g's round-4
+# database, one pass predicted no register outside; timed again with the changed nets estimated, 58 were outside
+# (lane 4 at -0.44 ns slow, whose removed delay cells drove routed wires of 0.26 pF), and a second pass on those
+# figures left 66. The next round measures the routed result and corrects from there. ::clock_offset keeps the
+# pass's prediction, which balance_decimator_capture reads.
+proc balance_routed_clock {} {
+  if {[clock_measure] > 0} {
+    balance_routed_clock_pass
+  }
+}
+
+proc balance_routed_clock_pass {} {
+
+  # the delay of each kind of cell, measured: output less input arrival
+  set delays [dict create]
+  set measured [dict create]
+  dict for {key kind} $::clock_kind {
+    if {$kind ne "cell"} continue
+    set master [[[dict get $::clock_iterm $key] getInst] getMaster]
+    if {![string match "sg13g2_dlygate*" [$master getName]]} continue
+    set inst [[dict get $::clock_iterm $key] getInst]
+    set in [clock_arrival [clock_sta_pin [dict get $::clock_iterm $key]]]
+    set out [clock_arrival [clock_sta_pin [$inst findITerm X]]]
+    if {$in eq "" || $out eq ""} continue
+    set delay [list [expr {[lindex $out 0] - [lindex $in 0]}] [expr {[lindex $out 1] - [lindex $in 1]}]]
+    dict set measured $key $delay
+    dict lappend delays [$master getName] $delay
+  }
+  set median [dict create]
+  foreach {cell slow fast} {sg13g2_dlygate4sd3_1 0.62 0.28 sg13g2_dlygate4sd1_1 0.20 0.09} {
+    set values {}
+    if {[dict exists $delays $cell]} {
+      set values [dict get $delays $cell]
+    }
+    if {[llength $values] >= 5} {
+      set slows [lsort -real [lmap v $values {lindex $v 0}]]
+      set fasts [lsort -real [lmap v $values {lindex $v 1}]]
+      set index [expr {[llength $values] / 2}]
+      dict set median $cell [list [lindex $slows $index] [lindex $fasts $index]]
+    } else {
+      dict set median $cell [list $slow $fast]
+    }
+    puts [format "coastline: %s adds %.3f ns slow, %.3f ns fast (median of %d)" $cell {*}[dict get $median $cell] [llength $values]]
+  }
+
+  # removals, from the top down
+  set removed {}
+  set queue [dict get $::clock_children ROOT]
+  while {[llength $queue] > 0} {
+    set key [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict get $::clock_kind $key] ne "cell"} continue
+    if {[dict exists $::clock_children $key]} {
+      lappend queue {*}[dict get $::clock_children $key]
+    }
+    if {![dict exists $measured $key] || ![clock_node_free $key]} continue
+    lassign [clock_span $key] lo_s hi_s lo_f hi_f n
+    if {$n == 0} continue
+    lassign [dict get $measured $key] d_s d_f
+    if {max($hi_s, $hi_f) > $::clock_act && $hi_s - $d_s >= -$::clock_target && $hi_f - $d_f >= -$::clock_target} {
+      lappend removed $key
+      puts [format "coastline:   %s out, registers at %+.2f to %+.2f ns slow, %+.2f to %+.2f ns fast (%d)" $key $lo_s $hi_s $lo_f $hi_f $n]
+      clock_shift $key [expr {-$d_s}] [expr {-$d_f}]
+    }
+  }
+
+  # additions, from the top down
+  lassign [dict get $median sg13g2_dlygate4sd3_1] long_s long_f
+  lassign [dict get $median sg13g2_dlygate4sd1_1] short_s short_f
+  set added 0
+  set insertions {}
+  set queue [dict get $::clock_children ROOT]
+  while {[llength $queue] > 0} {
+    set key [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set kind [dict get $::clock_kind $key]
+    if {$kind eq "macro"} continue
+    if {$kind eq "cell" && [dict exists $::clock_children $key]} {
+      lappend queue {*}[dict get $::clock_children $key]
+    }
+    if {$key in $removed || ![clock_node_free $key]} continue
+    set span [clock_span $key]
+    if {[lindex $span 4] == 0} continue
+    set now [clock_cost $span 0 0]
+    if {$now <= $::clock_act} continue
+    set best {0 0}
+    set best_cost $now
+    foreach {long short} {0 1 0 2 1 0 1 1 2 0 2 1 3 0} {
+      set shift_s [expr {$long * $long_s + $short * $short_s}]
+      set shift_f [expr {$long * $long_f + $short * $short_f}]
+      # no register below may end up later than the target, since nothing below can take delay out again
+      if {[lindex $span 1] + $shift_s > $::clock_target || [lindex $span 3] + $shift_f > $::clock_target} continue
+      set cost [clock_cost $span $shift_s $shift_f]
+      if {$cost < $best_cost - 0.05} {
+        set best [list $long $short]
+        set best_cost $cost
+      }
+    }
+    lassign $best long short
+    if {$long + $short == 0} continue
+    lappend insertions [list $key $long $short]
+    puts [format "coastline:   %s: %d long and %d short delay cells, registers at %+.2f to %+.2f ns slow, %+.2f to %+.2f ns fast (%d)" \
+      $key $long $short {*}$span]
+    clock_shift $key [expr {$long * $long_s + $short * $short_s}] [expr {$long * $long_f + $short * $short_f}]
+    incr added [expr {$long + $short}]
+  }
+
+  # SRAM clock pins, toward 0.25 ns before the register mean
+  set macro_cells 0
+  dict for {key kind} $::clock_kind {
+    if {$kind ne "macro" || ![dict exists $::clock_offset $key]} continue
+    lassign [dict get $::clock_offset $key] slow fast
+    if {max(abs($slow), abs($fast)) <= $::clock_macro_window} continue
+    set best {0 0}
+    set best_cost [expr {max(abs($slow - $::clock_macro_aim), abs($fast - $::clock_macro_aim))}]
+    foreach {long short} {0 1 0 2 1 0 1 1 2 0} {
+      set s [expr {$slow + $long * $long_s + $short * $short_s}]
+      set f [expr {$fast + $long * $long_f + $short * $short_f}]
+      if {max(abs($s), abs($f)) > $::clock_macro_window} continue
+      set cost [expr {max(abs($s - $::clock_macro_aim), abs($f - $::clock_macro_aim))}]
+      if {$cost < $best_cost} {
+        set best [list $long $short]
+        set best_cost $cost
+      }
+    }
+    lassign $best long short
+    if {$long + $short == 0} {
+      puts [format "coastline: %s at %+.3f ns slow, %+.3f ns fast, and no delay brings it inside" $key $slow $fast]
+      continue
+    }
+    lappend insertions [list $key $long $short]
+    clock_shift $key [expr {$long * $long_s + $short * $short_s}] [expr {$long * $long_f + $short * $short_f}]
+    incr macro_cells [expr {$long + $short}]
+  }
+
+  lassign [clock_outside] left_registers left_macros
+  # the changes, one at a time (remove_buffers on many cells at once stopped OpenROAD in fp-9e)
+  foreach key $removed {
+    remove_buffers [get_cells [string map [list "\\" ""] $key]]
+  }
+  foreach insertion $insertions {
+    lassign $insertion key long short
+    if {$long > 0} {
+      clock_insert_delay $key sg13g2_dlygate4sd3_1 $long
+    }
+    if {$short > 0} {
+      clock_insert_delay $key sg13g2_dlygate4sd1_1 $short
+    }
+  }
+  puts "coastline: clock arrivals: [llength $removed] delay cells removed, $added added in front of\
+    [expr {[llength $insertions]}] nodes and SRAM pins ($macro_cells at SRAM pins); estimated $left_registers registers and\
+    $left_macros SRAM clock pins left outside the windows"
 }
