@@ -349,6 +349,10 @@ proc nets_of {insts} {
 }
 
 set previous [expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}]
+# Count as the round before counted at its end, with the hold guard that its repairs set: without it, round 5 on
+# fp-9g's database counted 22 endpoints at its start (the divided clocks' two-corner hold phantoms), where round 4
+# had ended with none, so no round could find the design clean.
+guard_hold_repair
 read_extracted $previous
 if {$round == 1} {
   write_timing_reports $build_dir/5_3_eco_before
