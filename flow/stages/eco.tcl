@@ -372,6 +372,7 @@ buffer_slow_clock_pins $clock_slew_limit
 balance_routed_clock
 balance_decimator_capture
 remove_setup_chains
+repair_routed_setup_wires
 repair_routed_electrical
 remove_fillers
 repair_modes round$round

@@ -600,3 +600,46 @@ proc balance_routed_clock_pass {} {
     [expr {[llength $insertions]}] nodes and SRAM pins ($macro_cells at SRAM pins); estimated $left_registers registers and\
     $left_macros SRAM clock pins left outside the windows"
 }
+
+# Long routed nets on the worst paths of setup misses. repair_timing sizes and buffers on the placement estimate,
+# where such a net is short: in fp-9h's round 5 the worst path (pair[0] to the decimator's partial_high[38],
+# -0.075 ns) had a nand2_2 driving 0.10 pF of routed wire with 0.49 ns of slew at the slow corner (0.42 ns of
+# delay, and 0.25 ns in the gate after it), which the round's repairs left. A driver on such a path whose output
+# slew is over 0.3 ns at the slow corner gets a buf_8 beside it for its loads, as repair_routed_electrical does
+# for a weak driver; the round's setup repair then times the result.
+proc repair_routed_setup_wires {} {
+  # the paths' pins first: a slew query between two paths' points stopped OpenROAD (signal 11 in PathExpanded)
+  set outputs {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+  }
+  set driven [dict create]
+  foreach pin $outputs {
+    if {[get_property $pin slew_max] <= 0.3 || [llength [get_property $pin clocks]] > 0} continue
+    set cell [get_cells -of_objects $pin]
+    if {[routed_is_macro $cell] || [get_property $cell ref_name] in {sg13g2_buf_8 sg13g2_buf_16}} continue
+    dict set driven [get_full_name $pin] $pin
+  }
+  set added 0
+  dict for {name driver} $driven {
+    set net [get_nets -of_objects $driver]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0} continue
+    puts [format "coastline:   %s: slew %.3f ns, %d loads" $name [get_property $driver slew_max] [llength $loads]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+      -location [routed_um [routed_pin_xy $driver]] -buffer_name u_routed_fix -net_name routed_fix
+    incr added
+  }
+  puts "coastline: $added buffers beside drivers of slow routed nets on setup misses' worst paths"
+}
