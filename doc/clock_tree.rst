@@ -401,7 +401,8 @@ leaf clusters that span a macro, lies in the tree builder's clustering and
 is not removed; the buffers mend its effect after routing. The shift mode puts the ADC,
 SPI and output-port flops on ``clk`` through the clock muxes, and its hold
 is repaired in a stage of its own (``flow/stages/shift_hold.tcl``) before
-detailed routing. The clock balance is made with placement parasitics;
-global-route parasitics in run ``fp-3`` read slow-corner hold at -2.10 ns
-on scan paths between groups, which the flow's hold repair (on placement
-parasitics) does not see.
+detailed routing. The clock tree stage balances with placement parasitics
+(global-route parasitics in run ``fp-3`` read slow-corner hold at -2.10 ns
+on scan paths between groups, which the flow's hold repair on placement
+parasitics does not see); the ECO rounds balance again on the extracted
+wires, and the balance is not checked at global route.
