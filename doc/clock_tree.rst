@@ -336,7 +336,7 @@ of the round:
   registers span more than 0.22 ns from the mean gets the combination of
   up to three long (``dlygate4sd3_1``) and two short (``dlygate4sd1_1``)
   delay cells in front of its clock input that centres its registers best,
-  as long as none of them ends later than +0.2 ns. The cells stand at the
+  as long as none of them ends later than +0.25 ns. The cells stand at the
   node's input pin. Their delays are the medians measured on the tree (on
   ``fp-9g``: 0.604 ns slow and 0.260 ns fast for the long cell, 0.229 and
   0.092 ns for the short).

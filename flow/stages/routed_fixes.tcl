@@ -252,6 +252,11 @@ proc repair_routed_electrical {} {
 # of its kind). The shifts are estimates: the next round measures again on the new routes.
 set ::clock_target 0.2
 set ::clock_act 0.22
+# An added cell delays the fast corner less than the slow one (0.40 of it for dlygate4sd1_1) and a routed wire
+# more (about 0.6), so a subtree late at the fast corner and early at the slow one can need a shift that ends
+# past the 0.2 ns target at the fast corner: lane 4's product registers stood at -0.34 ns slow and +0.12 ns fast
+# after fp-9h's round 6, where one short cell gives -0.11 and +0.21 ns. An addition may end up to 0.25 ns late.
+set ::clock_late_limit 0.25
 set ::clock_macro_window 0.45
 set ::clock_macro_aim -0.25
 
@@ -537,8 +542,8 @@ proc balance_routed_clock_pass {} {
     foreach {long short} {0 1 0 2 1 0 1 1 2 0 2 1 3 0} {
       set shift_s [expr {$long * $long_s + $short * $short_s}]
       set shift_f [expr {$long * $long_f + $short * $short_f}]
-      # no register below may end up later than the target, since nothing below can take delay out again
-      if {[lindex $span 1] + $shift_s > $::clock_target || [lindex $span 3] + $shift_f > $::clock_target} continue
+      # no register below may end up later than the late limit, since nothing below can take delay out again
+      if {[lindex $span 1] + $shift_s > $::clock_late_limit || [lindex $span 3] + $shift_f > $::clock_late_limit} continue
       set cost [clock_cost $span $shift_s $shift_f]
       if {$cost < $best_cost - 0.05} {
         set best [list $long $short]
