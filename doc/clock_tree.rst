@@ -355,6 +355,22 @@ count (``count_misses`` in ``flow/stages/eco.tcl``) includes the registers
 and SRAM clock pins outside the check's windows, so a round with only clock
 misses left is not taken as clean.
 
+On ``fp-9g``'s routed database, ECO rounds 5 and 6 with this balance
+(run ``fp-9h``, ``runs/fp.rst``) took the count of registers outside the
+window on the ECO's own extraction from 764 to 25 after round 5 and 31
+after round 6, and the SRAM clock pins outside from 3 to none. Sign-off's
+extraction of round 6's final database, read by ``scripts/check_clock.py``:
+every SRAM clock pin within 500 ps of the register mean (worst -420 ps at
+the slow corner, -209 ps at the fast); registers 4.022 to 5.131 ns at the
+slow corner around a mean of 4.371 ns, the latest the decimator's delayed
+capture registers (+760 ps), and 1.716 to 2.189 ns at the fast corner,
+the latest lane 4's ``final_valid`` (+336 ps), behind a short delay cell
+that the balance added. Lane 4's ``product`` registers stood at about
+-0.34 ns slow and +0.12 ns fast after round 6, where one more short cell
+would have ended 0.21 ns late at the fast corner, past the 0.2 ns limit
+that additions then had; additions may now end 0.25 ns late (commit
+``f00f29a``), which no final database has been made with.
+
 The decimator's ``partial_high`` registers behind
 ``balance_decimator_capture``'s delay cells are left out: they are clocked
 about 0.7 ns after the mean on purpose, for the multiplier's path into them.

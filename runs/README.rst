@@ -67,6 +67,8 @@ fp-9      2026-12-24 ECO, GDS, sign-off           -2.26     -9.22     -0.40    1
 fp-9e     2026-12-24 ECO 2 rounds, GDS, sign-off  -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9f     2026-12-25 ECO round 3, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9g     2026-12-25 ECO round 4, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
+fp-9h     2026-12-25 ECO 5 and 6, GDS, sign-off   -2.26     -9.22     -0.40    12         0       --            --      --
+rel-1     2026-12-25 ECO round 1, stopped         --        --        --       0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -144,9 +146,16 @@ fp-9f     ``fp-9e``'s round-2 database through ECO round 3 of commit
 fp-9g     ``fp-9f``'s round-3 database through ECO round 4 of commit
           ``d3f93a5`` (routed load misses fixed at the driver); timing
           columns as ``fp-9e``
+fp-9h     ``fp-9g``'s round-4 database through ECO rounds 5 and 6 with the
+          clock tree balanced on the extracted wires (commits ``0483731``
+          and ``fc99438``); timing columns as ``fp-9e``
+rel-1     ``make signoff`` in a fresh clone with an empty build folder (the
+          ECO of commit ``f00f29a``); stopped in ECO round 1 when the
+          session ended; timing columns are not taken (see ``fp.rst``)
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-9g``. ``placed.png`` shows
+``routed.png`` shows the final database of ``fp-9h`` (``flow/picture.tcl`` with
+``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
 ``PICTURE_ODB`` names another database.
