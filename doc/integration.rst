@@ -261,6 +261,7 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
+Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``fp-9h``'s final database
 Total power, ``func``, workload              93.07 mW          sign-off ``power`` of ``fp-9g``'s final database
 Total power, ``func``, workload              92.56 mW          sign-off ``power`` of ``fp-9e``'s final database
 Total power, ``func``, workload              92.28 mW          sign-off ``power`` of ``fp-9``'s routed database
@@ -283,7 +284,7 @@ trunk and arrivals, IR drop and supply EM, the scan shift simulation, the
 MBIST simulation and the four-state reset simulation.
 
 ============================================ ===============================================
-Check                                        Run ``fp-9g`` (``scripts/signoff.sh``)
+Check                                        Run ``fp-9h`` (``scripts/signoff.sh``)
 ============================================ ===============================================
 Function (bench, coverage, mutants)          pass
 Gate-level simulation                        passes
@@ -292,20 +293,22 @@ crossings)
 Layout (placement, macros, grid, routing,    all pass
 antenna, power, ir, parasitics)
 Decks (drc, lvs)                             both pass (the kit's main DRC rules; the extra
-                                             rules were not run on ``fp-9g``)
+                                             rules were not run on ``fp-9h``)
 Timing (slack, clocks, electrical, sdc,      all pass
 constrained, exceptions)
 Own checks                                   floorplan, supply, scan shift, MBIST and reset
-                                             simulations pass; clock fails on arrivals
+                                             simulations pass; clock fails on register
+                                             arrivals (SRAM clock pins pass)
 ============================================ ===============================================
 
-The whole ``signoff run`` of ``fp-9g`` ended ``SIGNOFF PASS``; its own
-clock check fails on arrivals, and the database was not made from a clean
-checkout (README, "Status"). The hand-off views were built by ``make
-handoff`` from the final database of run ``fp-9g`` (the database of the
-README's sign-off run). The corner sessions read +0.052 ns setup at the
-slow corner and +0.082 ns hold at the fast one; sign-off read +0.0517 and
-+0.0809 ns.
+The whole ``signoff run`` of ``fp-9h`` ended ``SIGNOFF PASS``, as
+``fp-9g``'s had; its own clock check fails on register arrivals, and the
+database was not made from a clean checkout (README, "Status"). The
+hand-off views were built by ``make handoff`` from the final database of
+run ``fp-9h`` (the database of the README's sign-off run; CPUs 10 to 13,
+4 threads, 7 min). The corner sessions read +0.019 ns setup at the slow
+corner, +0.092 ns hold at the typical one and +0.020 ns at the fast one;
+sign-off read +0.0195 and +0.0197 ns.
 
 These are not covered by the sign-off or the own checks.
 
