@@ -261,6 +261,8 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
+Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``rel-1``'s final database
+                                                               (release 1.0)
 Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``fp-9h``'s final database
 Total power, ``func``, workload              93.07 mW          sign-off ``power`` of ``fp-9g``'s final database
 Total power, ``func``, workload              92.56 mW          sign-off ``power`` of ``fp-9e``'s final database
@@ -283,32 +285,37 @@ GDS, followed by the project's own checks of the floorplan, the clock
 trunk and arrivals, IR drop and supply EM, the scan shift simulation, the
 MBIST simulation and the four-state reset simulation.
 
-============================================ ===============================================
-Check                                        Run ``fp-9h`` (``scripts/signoff.sh``)
-============================================ ===============================================
-Function (bench, coverage, mutants)          pass
-Gate-level simulation                        passes
-Logic (size, equiv, rtl, structure,          all pass
+============================================ ============================================== ==========================
+Check                                        Release 1.0, run ``rel-1`` (``make signoff``)  Run ``fp-9h``
+============================================ ============================================== ==========================
+Function (bench, coverage, mutants)          pass                                           pass
+Gate-level simulation                        passes                                         passes
+Logic (size, equiv, rtl, structure,          all pass                                       all pass
 crossings)
-Layout (placement, macros, grid, routing,    all pass
+Layout (placement, macros, grid, routing,    all pass                                       all pass
 antenna, power, ir, parasitics)
-Decks (drc, lvs)                             both pass (the kit's main DRC rules; the extra
-                                             rules were not run on ``fp-9h``)
-Timing (slack, clocks, electrical, sdc,      all pass
-constrained, exceptions)
-Own checks                                   floorplan, supply, scan shift, MBIST and reset
-                                             simulations pass; clock fails on register
-                                             arrivals (SRAM clock pins pass)
-============================================ ===============================================
+Decks (drc, lvs)                             both pass (the kit's main DRC rules; the       both pass (main rules)
+                                             extra rules were not run)
+Timing (slack, clocks, electrical, sdc,      slack fails (-2.029 ns, a scan link            all pass
+constrained, exceptions)                     between unrelated clocks; -0.155 ns
+                                             without it), electrical fails (3 load
+                                             misses); the rest pass
+Own checks                                   floorplan, supply, scan shift, MBIST and       clock fails as well
+                                             reset simulations pass; clock fails
+                                             (``partial_high`` +742 ps, CF1's BIST
+                                             clock +516 ps)
+============================================ ============================================== ==========================
 
-The whole ``signoff run`` of ``fp-9h`` ended ``SIGNOFF PASS``, as
-``fp-9g``'s had; its own clock check fails on register arrivals, and the
-database was not made from a clean checkout (README, "Status"). The
-hand-off views were built by ``make handoff`` from the final database of
-run ``fp-9h`` (the database of the README's sign-off run; CPUs 10 to 13,
-4 threads, 7 min). The corner sessions read +0.019 ns setup at the slow
-corner, +0.092 ns hold at the typical one and +0.020 ns at the fast one;
-sign-off read +0.0195 and +0.0197 ns.
+Release 1.0 is ``rel-1``: its whole ``signoff run`` ended ``SIGNOFF
+FAIL`` (README, "Status" and "Release"). ``fp-9h``'s ended ``SIGNOFF
+PASS``, but that database was made by hand and ``make`` does not rebuild
+it. The hand-off views were built by ``make handoff`` from ``rel-1``'s
+final database (CPUs 4 to 7, 4 threads), so they carry its misses: the
+corner sessions read -1.947 ns of setup at the slow corner (the scan link
+above), -1.230 ns at the typical and -0.838 ns at the fast one, and
++0.088, +0.102 and +0.012 ns of hold; sign-off read -2.029 ns and
++0.012 ns. The views of ``fp-9h`` (+0.019 ns setup slow, +0.020 ns hold
+fast) are no longer in the build folder.
 
 These are not covered by the sign-off or the own checks.
 

@@ -68,7 +68,8 @@ fp-9e     2026-12-24 ECO 2 rounds, GDS, sign-off  -2.26     -9.22     -0.40    1
 fp-9f     2026-12-25 ECO round 3, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9g     2026-12-25 ECO round 4, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9h     2026-12-25 ECO 5 and 6, GDS, sign-off   -2.26     -9.22     -0.40    12         0       --            --      --
-rel-1     2026-12-25 ECO round 1, stopped         --        --        --       0          0       --            --      --
+rel-1     2026-12-25 GDS, make signoff (1.0)      -1.229    -25.47    -0.66    0          0       --            --      --
+rel-2     2026-12-25 detailed route, ECO started  -0.342    -1.73     -0.28    0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -150,11 +151,16 @@ fp-9h     ``fp-9g``'s round-4 database through ECO rounds 5 and 6 with the
           clock tree balanced on the extracted wires (commits ``0483731``
           and ``fc99438``); timing columns as ``fp-9e``
 rel-1     ``make signoff`` in a fresh clone with an empty build folder (the
-          ECO of commit ``f00f29a``); stopped in ECO round 1 when the
-          session ended; timing columns are not taken (see ``fp.rst``)
+          flow of commit ``f00f29a``, release 1.0), resumed after its first
+          ECO round in the next session; timing columns after repair at
+          global route, hold at the slow corner
+rel-2     ``make signoff`` in a fresh clone with an empty build folder:
+          Booth multipliers (``64bd641``) and the ECO's later fixes; timing
+          columns after repair at global route; its ECO was running when
+          the session ended
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``fp-9h`` (``flow/picture.tcl`` with
+``routed.png`` shows the final database of ``rel-1`` (release 1.0) (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
