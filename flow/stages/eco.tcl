@@ -261,6 +261,46 @@ proc count_misses {tag} {
   return [expr {$misses + $electrical + $clock}]
 }
 
+# Buffer chains that the setup repair strings on the placement estimate. In rel-1's second round,
+# repair_timing -setup put 54 buf_1 in series (rebuffer35161 to rebuffer35214, each driving the next, 0.01 pF a
+# net) on the eigen engine's path into group_middle[1]: on the estimate the path met its setup, and on the routed
+# wires the chain took 6.5 ns and the path missed by 2.02 ns. A rebuffer* cell that this session added goes when
+# its input net has no other load and is driven by another buffer within 100 um, so that a chain keeps only its
+# first buffer; the repair and hold repair that follow time what is left. Returns the number removed.
+proc remove_new_chains {existing} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] || ![string match "rebuffer*" $name]} continue
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "NULL"} continue
+    if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) > 100 * $units} continue
+    lappend names $name
+  }
+  # one buffer at a time, as remove_setup_chains does
+  foreach name $names {
+    remove_buffers [get_cells $name]
+  }
+  puts "coastline: [llength $names] buffers of the setup repair's chains removed"
+  return [llength $names]
+}
+
 # One repair of every mode: electrical first, then setup and hold in the flow's constraints (func with scan_en
 # free, so that the chains' hold is repaired too), MBIST over them, shift (where rst_n reaches every flop's
 # reset pin within 8.68 ns), and electrical again in the flow's constraints, since the hold buffers of the
@@ -276,6 +316,7 @@ proc repair_modes {tag} {
   guard_hold_repair
   repair_electrical
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+  remove_new_chains $::round_start
   repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
 
@@ -283,6 +324,7 @@ proc repair_modes {tag} {
   set_propagated_clock [all_clocks]
   guard_hold_repair
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+  remove_new_chains $::round_start
   repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_mbist.corners.rpt
 
@@ -291,6 +333,7 @@ proc repair_modes {tag} {
   replace_clocks $::env(PROJECT_DIR)/flow/sdc/shift.sdc
   write_corner_report $build_dir/5_3_eco_${tag}_shift_before.corners.rpt
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+  remove_new_chains $::round_start
   repair_timing -hold -hold_margin $::hold_margin
   write_corner_report $build_dir/5_3_eco_${tag}_shift.corners.rpt
 
@@ -366,6 +409,7 @@ if {[count_misses $previous] == 0} {
 
 set before [cell_states]
 set nets_before [net_states]
+set ::round_start $before
 upsize_clock_buffers $clock_slew_limit
 buffer_slow_clock_pins $clock_slew_limit
 # fixes that read the extracted wires (flow/stages/routed_fixes.tcl)
