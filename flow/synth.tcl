@@ -7,8 +7,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Mark every pad cell keep, because supply and monitor pads drive nothing and would otherwise be swept.
 setattr -set keep 1 t:sg13g2_IOPad*
 
-# coarse synthesis, flattened
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Coarse synthesis, flattened, with the multipliers mapped to radix-4 Booth encoders and an adder tree (-booth).
+# Without it each multiplier became an array whose rows are added one after another, and the generic ABC pass
+# below folds those adders into one carry chain: the decimator's 33 x 9 bit product into partial_high was 121
+# cells deep and needed its capture registers clocked 0.7 ns late (balance_decimator_capture in
+# flow/stages/routed_fixes.tcl). Both netlists timed at the slow corner without wires, nets of more than 32 loads
+# ideal: partial_high -3.84 to -0.97 ns, the lanes' partial products +0.02 to +1.74 ns, 131,892 to 131,041 cells.
+synth -flatten -booth -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # refuse inferred memories
 json -o $::env(RESULTS_DIR)/mem.json
