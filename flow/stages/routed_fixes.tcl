@@ -611,7 +611,10 @@ proc balance_routed_clock_pass {} {
 # -0.075 ns) had a nand2_2 driving 0.10 pF of routed wire with 0.49 ns of slew at the slow corner (0.42 ns of
 # delay, and 0.25 ns in the gate after it), which the round's repairs left. A driver on such a path whose output
 # slew is over 0.3 ns at the slow corner gets a buf_8 beside it for its loads, as repair_routed_electrical does
-# for a weak driver; the round's setup repair then times the result.
+# for a weak driver; the round's setup repair then times the result. A buffer of drive 1, 2 or 4 becomes a buf_8
+# instead: in rel-1's round 3, fanout34870 (a buf_1 on the path from mbist_mode to lane 1's clock gate, 1.84 ns
+# of slew) got a buf_8 beside it, and after the round the buf_1 still drove 0.33 pF of routed wire with 1.54 ns
+# of delay (-0.23 ns at the gate's enable).
 proc repair_routed_setup_wires {} {
   # the paths' pins first: a slew query between two paths' points stopped OpenROAD (signal 11 in PathExpanded)
   set outputs {}
@@ -632,6 +635,7 @@ proc repair_routed_setup_wires {} {
     dict set driven [get_full_name $pin] $pin
   }
   set added 0
+  set upsized 0
   dict for {name driver} $driven {
     set net [get_nets -of_objects $driver]
     set loads {}
@@ -642,9 +646,16 @@ proc repair_routed_setup_wires {} {
     }
     if {[llength $loads] == 0} continue
     puts [format "coastline:   %s: slew %.3f ns, %d loads" $name [get_property $driver slew_max] [llength $loads]]
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^sg13g2_buf_[124]$} [get_property $cell ref_name]]} {
+      replace_cell $cell sg13g2_buf_8
+      incr upsized
+      continue
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
       -location [routed_um [routed_pin_xy $driver]] -buffer_name u_routed_fix -net_name routed_fix
     incr added
   }
-  puts "coastline: $added buffers beside drivers of slow routed nets on setup misses' worst paths"
+  puts "coastline: $added buffers beside drivers of slow routed nets on setup misses' worst paths, $upsized\
+    buffers upsized"
 }
