@@ -43,6 +43,32 @@ proc routed_driver_cell {pin} {
   return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
 }
 
+# The antenna diodes on a net: a list of their input pins, and of those within limit_um of one of the given pins.
+# A diode protects the gates at the far end of the long wire beside which it was put. When a buffer takes over a
+# net's loads, the diodes go with them: in rel-1's round 4, coef[21] drove a buf_8 21 um away and two diodes 815
+# and 1,236 um away that had stayed on its net (0.37 pF against the 0.30 pF limit of its Q).
+proc routed_diodes {net {pins {}} {limit_um -1}} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set diodes {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} continue
+    if {$limit_um >= 0} {
+      lassign [routed_pin_xy $load] x y
+      set near 0
+      foreach pin $pins {
+        lassign [routed_pin_xy $pin] px py
+        if {abs($x - $px) + abs($y - $py) <= $limit_um * $units} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+    }
+    lappend diodes $load
+  }
+  return $diodes
+}
+
 # Balance the decimator's capture registers. The tree builder clocks partial_high, which captures the
 # multiplier's high half, 0.39 ns before pair and coef, which launch it (fp-9e sign-off, slow corner: launch
 # 4.246 ns, capture 3.862 ns), and the multiplier and adder take about 8 ns of the 8.68 ns period. The paths
@@ -184,6 +210,8 @@ proc routed_is_macro {cell} {
 #   limit is the driving pin's own, 0.3 pF on a buf_1), and any other driver gets a buf_8 beside it. fp-9f's
 #   round 3 split such nets' loads in two halves instead; the driver kept a buf_1 and its wires to the two new
 #   buffers, and fanout30307 still drove 0.39 pF.
+# The antenna diodes go with the loads that they protect: all of them behind a buffer beside the driver, those
+# within 30 um of the SRAM pin behind a buffer at the pin.
 # Clock nets are left to upsize_clock_buffers and buffer_slow_clock_pins.
 proc repair_routed_electrical {} {
   set misses [routed_electrical_misses]
@@ -215,7 +243,8 @@ proc repair_routed_electrical {} {
     }
     if {[llength $macro_pins] > 0} {
       foreach pin $macro_pins {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins [list $pin] \
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name \
+          -load_pins [concat [list $pin] [routed_diodes $net [list $pin] 30]] \
           -location [routed_um [routed_pin_xy $pin]] -buffer_name u_routed_fix -net_name routed_fix
         incr index
         incr macro_buffers
@@ -224,7 +253,7 @@ proc repair_routed_electrical {} {
       replace_cell [get_cells -of_objects $driver] sg13g2_buf_8
       incr upsized
     } else {
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [concat $loads [routed_diodes $net]] \
         -location [routed_um [routed_pin_xy $driver]] -buffer_name u_routed_fix -net_name routed_fix
       incr index
       incr driver_buffers
@@ -652,7 +681,7 @@ proc repair_routed_setup_wires {} {
       incr upsized
       continue
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins [concat $loads [routed_diodes $net]] \
       -location [routed_um [routed_pin_xy $driver]] -buffer_name u_routed_fix -net_name routed_fix
     incr added
   }
