@@ -130,7 +130,7 @@ $(eval $(call stamp,grt,$(BUILD)/cts.sha,$(LATE) flow/stages/global_route.tcl,))
 $(eval $(call stamp,shift,$(BUILD)/grt.sha,$(LATE) flow/stages/shift_hold.tcl flow/sdc/shift.sdc,))
 $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
 # The timing ECO reads the routed database and writes its own, which the final database takes.
-$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc,))
+$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc flow/sdc/scan_links.sdc,))
 $(eval $(call stamp,final,$(BUILD)/eco.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb

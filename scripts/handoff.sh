@@ -56,7 +56,7 @@ rows+=("coastline_chip.lef	final	6_final.odb, write_abstract_lef -bloat_occupied
 rows+=("coastline_chip.v	final	6_final.odb, write_verilog")
 rows+=("coastline_chip_pwr.v	final	6_final.odb, write_verilog -include_pwr_gnd")
 for mode in "${modes[@]}"; do
-  rows+=("coastline_chip_$mode.sdc	final	flow/sdc/$mode.sdc read on 6_final.odb, write_sdc")
+  rows+=("coastline_chip_$mode.sdc	final	flow/sdc/$mode.sdc (with scan_links.sdc for func and mbist) read on 6_final.odb, write_sdc")
 done
 
 # Check that the netlist is the one the flow wrote beside the database
@@ -76,7 +76,7 @@ done
 for corner in "${corners[@]}"; do
   HANDOFF_CORNER=$corner openroad_session "$work/$corner.log" scripts/handoff/corner.tcl
   rows+=("coastline_chip_$corner.spef	final	6_final.odb, extract_parasitics with $(basename "$RCX_RULES"), write_spef, C_UNIT scaled to the corner")
-  rows+=("coastline_chip_$corner.lib	final	6_final.odb, $corner Liberty, coastline_chip_$corner.spef, flow/sdc/func.sdc without set_driving_cell, write_timing_model")
+  rows+=("coastline_chip_$corner.lib	final	6_final.odb, $corner Liberty, coastline_chip_$corner.spef, flow/sdc/func.sdc and scan_links.sdc without set_driving_cell, write_timing_model")
 done
 
 # Write the manifest

@@ -17,11 +17,11 @@ gds = "build/coastline/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/scan_links.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/mbist.sdc"]
+sdc = ["flow/sdc/mbist.sdc", "flow/sdc/scan_links.sdc"]
 
 [[mode]]
 name = "shift"

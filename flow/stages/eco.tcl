@@ -321,6 +321,8 @@ proc repair_modes {tag} {
   write_corner_report $build_dir/5_3_eco_${tag}_func.corners.rpt
 
   read_sdc $::env(PROJECT_DIR)/flow/sdc/mbist.sdc
+  # the scan links' exceptions that sign-off reads with mbist.sdc (flow.sdc carries the same for func)
+  read_sdc $::env(PROJECT_DIR)/flow/sdc/scan_links.sdc
   set_propagated_clock [all_clocks]
   guard_hold_repair
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap

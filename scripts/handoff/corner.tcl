@@ -28,6 +28,7 @@ report_parasitic_annotation
 # driving cell into every arc of the model.
 puts "coastline: $corner: timing model"
 read_checked_sdc $::env(HANDOFF_SDC_DIR)/func.sdc
+read_checked_sdc $::env(HANDOFF_SDC_DIR)/scan_links.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name coastline_chip_$corner -cell_name coastline_chip \
   $handoff/coastline_chip_$corner.lib

@@ -20,5 +20,9 @@ foreach mode {func mbist shift} {
   puts "coastline: writing the $mode constraints"
   set_mode $mode
   read_checked_sdc $::env(PROJECT_DIR)/flow/sdc/$mode.sdc $mode
+  # the scan links' exceptions of the modes that hold scan_en at 0, as sign-off reads them
+  if {$mode in {func mbist}} {
+    read_checked_sdc $::env(PROJECT_DIR)/flow/sdc/scan_links.sdc $mode
+  }
   write_sdc -no_timestamp $handoff/coastline_chip_$mode.sdc
 }
