@@ -69,7 +69,7 @@ fp-9f     2026-12-25 ECO round 3, GDS, sign-off   -2.26     -9.22     -0.40    1
 fp-9g     2026-12-25 ECO round 4, GDS, sign-off   -2.26     -9.22     -0.40    12          0      --            --      --
 fp-9h     2026-12-25 ECO 5 and 6, GDS, sign-off   -2.26     -9.22     -0.40    12         0       --            --      --
 rel-1     2026-12-25 GDS, make signoff (1.0)      -1.229    -25.47    -0.66    0          0       --            --      --
-rel-2     2026-12-25 detailed route, ECO started  -0.342    -1.73     -0.28    0          0       --            --      --
+rel-2     2026-12-25 GDS, make signoff (head)     -0.342    -1.73     -0.28    0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -156,11 +156,14 @@ rel-1     ``make signoff`` in a fresh clone with an empty build folder (the
           global route, hold at the slow corner
 rel-2     ``make signoff`` in a fresh clone with an empty build folder:
           Booth multipliers (``64bd641``) and the ECO's later fixes; timing
-          columns after repair at global route; its ECO was running when
-          the session ended
+          columns after repair at global route; four ECO rounds, final
+          database and GDS; its sign-off failed slack (fast hold -0.029 ns),
+          electrical and exceptions, and drc, lvs and the own checks were
+          running when the records were written
 ========= ======================================================================
 
-``routed.png`` shows the final database of ``rel-1`` (release 1.0) (``flow/picture.tcl`` with
+``routed.png`` shows the final database of ``rel-1`` (release 1.0) and
+``routed-rel-2.png`` that of ``rel-2`` (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
