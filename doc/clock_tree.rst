@@ -380,6 +380,17 @@ decimator's tree ended its repairs at -0.717 ns of setup slack on
 registers therefore stay outside ``scripts/check_clock.py``'s window, and
 the item stays open in ``signoff/pending`` for them.
 
+With the multipliers mapped to Booth encoders and adder trees (synthesis
+from commit ``64bd641`` on), run ``rel-2``'s ECO clocked none of the 42
+``partial_high`` registers late in any of its four rounds (``0 of
+partial_high's 42 registers clocked later`` in each round's log), and its
+last extraction read 4 register clock pins outside the window. The ECO's
+clock pass has a cost of its own there: it times the clock nets that it
+edits on placement estimates until the next round's extraction, which
+moved the estimated arrivals of registers below such a net by up to 0.13
+ns at the fast corner and hid 146 hold misses from the round's repair
+(``runs/fp.rst``, "Final database, GDS and sign-off of ``rel-2``").
+
 Tool problems
 -------------
 
