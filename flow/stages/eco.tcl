@@ -417,6 +417,17 @@ buffer_slow_clock_pins $clock_slew_limit
 # fixes that read the extracted wires (flow/stages/routed_fixes.tcl)
 balance_routed_clock
 balance_decimator_capture
+# The clock edits above take a clock net whose pins change off its extracted wire, and the resizer puts a
+# placement estimate in its place. On a clock net round a macro that estimate is far from the routed wire: in
+# rel-2's fourth round, one delay cell on a sink of the smoothing unit's 0.29 pF net clkbuf_1_1_0 moved the
+# launch clock of the registers on its other sinks 0.13 ns later (1.553 to 1.688 ns at the fast corner), hold
+# repair left their paths alone, and the routed result missed hold on 146 endpoints by up to 0.029 ns. Read the
+# extracted wires again, so that every net that keeps its name times on its routed wire; only the new nets
+# between a new cell and its loads keep an estimate. A replay of that round on round 3's database (probe s19)
+# timed the path at -0.032 ns after the reading (-0.0295 ns on the routed result, +0.105 ns before), the
+# register clock arrivals off the routed result's by over 20 ps fell from 1,686 to 364 at the fast corner, and
+# hold repair then mended the path.
+read_extracted $previous
 remove_setup_chains
 repair_routed_setup_wires
 repair_routed_electrical

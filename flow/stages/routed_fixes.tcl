@@ -271,16 +271,21 @@ proc repair_routed_electrical {} {
 # scripts/check_clock.py holds registers within 0.3 ns of the mean and SRAM clock pins within 0.5 ns, at the
 # slow and fast corners. The procs below read the tree from the clk pad down (buffers, delay cells, inverters and
 # clock gates; clock muxes and what lies below them are left alone) and move whole subtrees:
-# - a balancing delay cell comes out where the latest register below it is late and stays within the target
-#   once the cell's own delay is gone;
-# - then, from the top, a node whose registers are all early by more than the target gets delay cells in front
-#   of its input, the combination of the long and the short cell that centres them best;
+# - a balancing delay cell comes out where a register below it is further from the mean than ::clock_act and
+#   taking the cell's own delay out brings the registers nearer the mean;
+# - then, from the top, a node with a register further out than ::clock_act gets delay cells in front of its
+#   input, the combination of the long and the short cell that centres them best;
 # - an SRAM clock pin outside its window gets delay cells at the pin.
 # The decimator's capture registers behind balance_decimator_capture's delay cells are left out (see there).
 # Each cell's delay is measured on the extracted wires (a removed cell takes its own; an added one the median
 # of its kind). The shifts are estimates: the next round measures again on the new routes.
 set ::clock_target 0.2
-set ::clock_act 0.22
+# A node is acted on only where a register below it is more than 0.25 ns from the mean (the check's window is
+# 0.3 ns). At 0.22 ns, run rel-2's pass went round in a circle at the smoothing unit's leaf clkbuf_leaf_5 (96
+# registers): without a delay cell in front of it the registers sat at -0.25 to -0.13 ns slow, and with one at
+# +0.11 to +0.23 ns, both inside the window, and rounds 2 to 4 each took the cell out and put a new one in.
+# Each such edit put the leaf's 0.29 pF parent net on a placement estimate for the round's repairs.
+set ::clock_act 0.25
 # An added cell delays the fast corner less than the slow one (0.40 of it for dlygate4sd1_1) and a routed wire
 # more (about 0.6), so a subtree late at the fast corner and early at the slow one can need a shift that ends
 # past the 0.2 ns target at the fast corner: lane 4's product registers stood at -0.34 ns slow and +0.12 ns fast
@@ -485,7 +490,8 @@ proc clock_measure {} {
 # database, one pass predicted no register outside; timed again with the changed nets estimated, 58 were outside
 # (lane 4 at -0.44 ns slow, whose removed delay cells drove routed wires of 0.26 pF), and a second pass on those
 # figures left 66. The next round measures the routed result and corrects from there. ::clock_offset keeps the
-# pass's prediction, which balance_decimator_capture reads.
+# pass's prediction, which balance_decimator_capture reads. After the clock edits, flow/stages/eco.tcl reads the
+# extracted wires again for the round's repairs.
 proc balance_routed_clock {} {
   if {[clock_measure] > 0} {
     balance_routed_clock_pass
@@ -540,7 +546,12 @@ proc balance_routed_clock_pass {} {
     lassign [clock_span $key] lo_s hi_s lo_f hi_f n
     if {$n == 0} continue
     lassign [dict get $measured $key] d_s d_f
-    if {max($hi_s, $hi_f) > $::clock_act && $hi_s - $d_s >= -$::clock_target && $hi_f - $d_f >= -$::clock_target} {
+    # It comes out only where that brings the registers below it nearer the mean, by at least 0.05 ns as for an
+    # addition: rel-2's rule looked only at the latest register and took out cells whose removal left the
+    # earliest ones further out than before (clkbuf_leaf_5 above: +0.23 ns now, -0.25 ns without the cell).
+    set span [list $lo_s $hi_s $lo_f $hi_f]
+    set now [clock_cost $span 0 0]
+    if {$now > $::clock_act && [clock_cost $span [expr {-$d_s}] [expr {-$d_f}]] < $now - 0.05} {
       lappend removed $key
       puts [format "coastline:   %s out, registers at %+.2f to %+.2f ns slow, %+.2f to %+.2f ns fast (%d)" $key $lo_s $hi_s $lo_f $hi_f $n]
       clock_shift $key [expr {-$d_s}] [expr {-$d_f}]
