@@ -37,9 +37,10 @@ place: $(BUILD)/3_place.odb
 ci:
 	scripts/ci.sh
 
-# The CI flow stops at global placement, without timing repair. Every stage stops on its own checks, and
-# scripts/ci.sh checks the floorplan and the constraints on 3_1_global.odb.
-ci-flow: $(BUILD)/3_1_global.odb
+# The CI flow stops at global placement, without timing repair, and stitches the chains for the scan links'
+# false paths, which the modes' constraints read. Every stage stops on its own checks, and scripts/ci.sh checks
+# the floorplan and the constraints on 3_1_global.odb.
+ci-flow: $(BUILD)/3_1_global.odb $(BUILD)/scan_links.sdc
 
 $(BUILD):
 	mkdir -p $@
@@ -104,6 +105,13 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha $(BUILD)/3_2_stitch.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
+# The scan links' false paths between unrelated clocks, from the stitched chains (flow/sdc/scan_links.sdc reads
+# them).
+$(eval $(call stamp,links,$(BUILD)/stitch.sha,$(SETUP) flow/stages/scan_links.tcl flow/sdc/mbist.sdc $(SDC),))
+$(BUILD)/scan_links.sdc: $(BUILD)/links.sha $(BUILD)/3_2_stitch.odb
+	rm -f $@
+	SCAN_LINKS_ODB=$(BUILD)/3_2_stitch.odb $(OPENROAD) flow/stages/scan_links.tcl 2>&1 | tee $(BUILD)/scan_links.log
+
 check-floorplan: $(BUILD)/3_1_global.odb
 	taskset -c $(CPUS) openroad -exit -no_init -python scripts/check_floorplan.py \
 	  $(BUILD)/2_1_floorplan.odb $(BUILD)/3_1_global.odb
@@ -130,7 +138,7 @@ $(eval $(call stamp,grt,$(BUILD)/cts.sha,$(LATE) flow/stages/global_route.tcl,))
 $(eval $(call stamp,shift,$(BUILD)/grt.sha,$(LATE) flow/stages/shift_hold.tcl flow/sdc/shift.sdc,))
 $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
 # The timing ECO reads the routed database and writes its own, which the final database takes.
-$(eval $(call stamp,eco,$(BUILD)/route.sha,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc flow/sdc/scan_links.sdc,))
+$(eval $(call stamp,eco,$(BUILD)/route.sha $(BUILD)/scan_links.sdc,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc flow/sdc/scan_links.sdc,))
 $(eval $(call stamp,final,$(BUILD)/eco.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb

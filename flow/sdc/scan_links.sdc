@@ -1,16 +1,17 @@
 # coastline scan links between unrelated clocks, for the modes that hold scan_en at 0 (func and mbist)
 #
-# Sign-off reads this file after func.sdc and after mbist.sdc (signoff/coastline.toml), and the hand-off
-# constraints of those modes include it. No functional path joins adc_sck, spi_sck and the divided output clocks:
-# the ADC and SPI ports cross only into and out of clk, with the bounds of interfaces.sdc, and the output port's
-# registers take their data from clk. The scan chains link registers of these clocks through the flops' SCD
-# pins, which scan_en = 0 leaves unobserved, but the kit's scan flop is timed at SCD whatever SCE holds, so each
-# such link was timed as a synchronous path at the closest edges of two unrelated periods: run rel-1's sign-off
-# read -2.03 ns in func and mbist at spi_req_wdata[24]/SCD from u_reset_sync_adc.stages[1] (adc_sck to spi_sck,
-# edges 0.1 ns apart at 9,699.9 and 9,700.0 ns). The shift mode times every link on clk.
-set port_clocks [get_clocks {adc_sck spi_sck}]
-set output_clocks [get_clocks {out_clk_div out_clk_data}]
-set_false_path -from [get_clocks adc_sck] -to [get_clocks spi_sck]
-set_false_path -from [get_clocks spi_sck] -to [get_clocks adc_sck]
-set_false_path -from $port_clocks -to $output_clocks
-set_false_path -from $output_clocks -to $port_clocks
+# Sign-off reads this file after func.sdc and after mbist.sdc (signoff/coastline.toml), and so do the timing ECO
+# and the hand-off views. The false paths themselves depend on how the chains were stitched, so
+# flow/stages/scan_links.tcl writes them from the stitched database into the build folder (scan_links.sdc beside
+# the stage databases), one for each pair of unrelated clocks that a chain link joins, and this file reads that.
+# The build folder is BUILD_DIR where the flow sets it, else build/coastline beside flow/. A missing file stops
+# the reading: the links would otherwise be timed as synchronous paths.
+if {[info exists ::env(BUILD_DIR)]} {
+  set scan_links_sdc [file join $::env(BUILD_DIR) scan_links.sdc]
+} else {
+  set scan_links_sdc [file normalize [file join [file dirname [info script]] .. .. build coastline scan_links.sdc]]
+}
+if {![file exists $scan_links_sdc]} {
+  error "$scan_links_sdc is missing: make writes it from the stitched database (flow/stages/scan_links.tcl)"
+}
+source $scan_links_sdc
