@@ -8,6 +8,8 @@ handoff=${HANDOFF:-$build/handoff}
 cpus=${CPUS:-0-7}
 threads=${NUM_CORES:-8}
 export PROJECT_DIR=$PWD
+# flow/sdc/scan_links.sdc reads the scan links' false paths that the flow wrote into the build folder
+export BUILD_DIR=$(realpath "$build")
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export PLATFORM_DIR=${PLATFORM_DIR:-${ORFS:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 export SRAM_DIR=${SRAM_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram}
@@ -56,7 +58,7 @@ rows+=("coastline_chip.lef	final	6_final.odb, write_abstract_lef -bloat_occupied
 rows+=("coastline_chip.v	final	6_final.odb, write_verilog")
 rows+=("coastline_chip_pwr.v	final	6_final.odb, write_verilog -include_pwr_gnd")
 for mode in "${modes[@]}"; do
-  rows+=("coastline_chip_$mode.sdc	final	flow/sdc/$mode.sdc (with scan_links.sdc for func and mbist) read on 6_final.odb, write_sdc")
+  rows+=("coastline_chip_$mode.sdc	final	flow/sdc/$mode.sdc (with scan_links.sdc and the build's scan_links.sdc for func and mbist) read on 6_final.odb, write_sdc")
 done
 
 # Check that the netlist is the one the flow wrote beside the database
