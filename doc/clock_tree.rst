@@ -329,11 +329,13 @@ of the round:
   the trunk, are left alone. Arrivals are the late rising edges at both
   corners, less the register mean of each corner, as
   ``scripts/check_clock.py`` takes them.
-* From the top down, a balancing delay cell comes out where the latest
-  register below it is more than 0.22 ns after the mean (at either corner)
-  and stays no earlier than -0.2 ns once the cell's measured delay is gone.
+* From the top down, a balancing delay cell comes out where a register
+  below it is more than 0.25 ns from the mean (at either corner) and taking
+  the cell's measured delay out brings the registers below it at least
+  0.05 ns nearer the mean (commit ``1b3c6dd``; until then the threshold was
+  0.22 ns and only the latest register was looked at, see below).
 * Then, from the top down, a node (a buffer, gate or register) whose
-  registers span more than 0.22 ns from the mean gets the combination of
+  registers span more than 0.25 ns from the mean gets the combination of
   up to three long (``dlygate4sd3_1``) and two short (``dlygate4sd1_1``)
   delay cells in front of its clock input that centres its registers best,
   as long as none of them ends later than +0.25 ns. The cells stand at the
@@ -390,6 +392,26 @@ edits on placement estimates until the next round's extraction, which
 moved the estimated arrivals of registers below such a net by up to 0.13
 ns at the fast corner and hid 146 hold misses from the round's repair
 (``runs/fp.rst``, "Final database, GDS and sign-off of ``rel-2``").
+
+``rel-2``'s logs also show the pass going round in a circle: rounds 1 to 4
+each put a short delay cell in front of the smoothing unit's leaf
+``clkbuf_leaf_5_u_core.gclk_smoothing`` (96 registers at -0.25 to -0.13 ns
+slow without it), and rounds 2 to 4 each took the cell of the round before
+out again (+0.11 to +0.23 ns with it), both states inside the 0.3 ns
+window; every such edit put the leaf's 0.29 pF parent net on an estimate.
+Since commit ``1b3c6dd`` the pass acts only beyond 0.25 ns, takes a cell out
+only where that centres its registers, and the ECO round reads the
+extracted wires again after the clock edits, so that its repairs time every
+net that keeps its name on its routed wire and only the new nets between a
+new cell and its loads on an estimate. A replay of ``rel-2``'s round 4 on
+round 3's database (a probe outside the repository, CPUs 8 to 11, 4
+threads) compared each register's clock arrival with round 4's own
+extraction of its routed result: after the pass on estimates, 1,911 (slow)
+and 1,686 (fast) of 11,023 clock pins were more than 20 ps off, up to 0.49
+ns; read again, 649 and 364, up to 0.17 ns (registers behind the added
+cells, whose delay the routed result puts about 0.1 ns higher than the
+estimate). The worst hold path read -0.032 ns after the reading (routed
+-0.0295 ns, +0.105 ns before), and the round's hold repair then mended it.
 
 Tool problems
 -------------
