@@ -261,6 +261,7 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
+Total power, ``func``, workload              93.87 mW          sign-off ``power`` of ``rel-3``'s final database
 Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``rel-1``'s final database
                                                                (release 1.0)
 Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``fp-9h``'s final database
@@ -309,13 +310,19 @@ Own checks                                   floorplan, supply, scan shift, MBIS
 Release 1.0 is ``rel-1``: its whole ``signoff run`` ended ``SIGNOFF
 FAIL`` (README, "Status" and "Release"). ``fp-9h``'s ended ``SIGNOFF
 PASS``, but that database was made by hand and ``make`` does not rebuild
-it. The hand-off views were built by ``make handoff`` from ``rel-1``'s
-final database (CPUs 4 to 7, 4 threads), so they carry its misses: the
-corner sessions read -1.947 ns of setup at the slow corner (the scan link
-above), -1.230 ns at the typical and -0.838 ns at the fast one, and
-+0.088, +0.102 and +0.012 ns of hold; sign-off read -2.029 ns and
-+0.012 ns. The views of ``fp-9h`` (+0.019 ns setup slow, +0.020 ns hold
-fast) are no longer in the build folder.
+it. Run ``rel-3`` (``make signoff`` of the head's flow, commit
+``b1889ba``) ended ``SIGNOFF PASS coastline: 28 passed``, with setup
++0.003 ns at the slow corner and hold +0.044 ns at the fast one, and its
+own checks pass except the clock arrivals at the slow corner (lane 5's
+``product[27]`` +355 ps against 300 ps); it has had no ``--release`` run.
+The hand-off views were built by ``make handoff`` from ``rel-3``'s final
+database (a worktree of commit ``25527fa`` with ``rel-3``'s build folder,
+CPUs 0 to 7, 4 threads, at low priority beside the sign-off run): the
+corner sessions read setup +0.003 ns (slow), +2.159 ns (typical) and
++2.882 ns (fast), and hold +0.148, +0.117 and +0.044 ns, as sign-off read
+(+0.0032 and +0.0443 ns). The views of ``rel-1`` (-1.947 ns of setup at
+the slow corner, the scan link of its sign-off miss) are no longer in the
+build folder.
 
 These are not covered by the sign-off or the own checks.
 

@@ -561,6 +561,11 @@ Script                          Checks                                       Bad
 ``scripts/scan_shift.sh``       chains, shift simulation                      ``--self-test``
 ``scripts/mbist_sim.sh``        March C diagnosis on the netlist              ``--self-test``
 ``scripts/reset_sim.sh``        no unknown output after reset (Icarus)        ``tests/reset_sim/README.rst``
+``flow/stages/scan_links.tcl``  a path between clocks taken as unrelated     ``SCAN_LINKS_EXTRA_PAIRS="clk adc_sck"``
+                                ends only at a scan input (``SCD``)          on ``rel-2``'s stitched database: stops
+                                                                             on the reset synchronizer's path into
+                                                                             ``u_sync_sp_reset.meta`` (``runs/fp.rst``,
+                                                                             ``rel-3``)
 =============================== ============================================ ==========================================
 
 ``scripts/own_checks_selftest.sh`` runs the clock and power checks on every

@@ -70,6 +70,7 @@ fp-9g     2026-12-25 ECO round 4, GDS, sign-off   -2.26     -9.22     -0.40    1
 fp-9h     2026-12-25 ECO 5 and 6, GDS, sign-off   -2.26     -9.22     -0.40    12         0       --            --      --
 rel-1     2026-12-25 GDS, make signoff (1.0)      -1.229    -25.47    -0.66    0          0       --            --      --
 rel-2     2026-12-25 GDS, make signoff (head)     -0.342    -1.73     -0.28    0          0       --            --      --
+rel-3     2026-12-26 GDS, make signoff, PASS      -0.342    -1.73     -0.28    0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -160,10 +161,17 @@ rel-2     ``make signoff`` in a fresh clone with an empty build folder:
           database and GDS; its sign-off failed slack (fast hold -0.029 ns),
           electrical and exceptions, and drc, lvs and the own checks were
           running when the records were written
+rel-3     ``make signoff`` at commit ``b1889ba`` (the ECO's clock pass and the
+          scan links' exceptions fixed) on hard links of ``rel-2``'s stages
+          up to detailed routing, so its columns are ``rel-2``'s; four new
+          ECO rounds, final database and GDS; ``SIGNOFF PASS`` (28 passed,
+          setup +0.003 ns, hold +0.044 ns), own clock check fails at the
+          slow corner (+355 ps)
 ========= ======================================================================
 
 ``routed.png`` shows the final database of ``rel-1`` (release 1.0) and
-``routed-rel-2.png`` that of ``rel-2`` (``flow/picture.tcl`` with
+``routed-rel-2.png`` and ``routed-rel-3.png`` those of ``rel-2`` and
+``rel-3`` (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless

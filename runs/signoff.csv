@@ -2,17 +2,17 @@ name,figure,value
 coastline,bench_cycles_per_sample,434
 coastline,bench_workload_end_ns,1.10395e+07
 coastline,bench_workload_start_ns,1.03759e+07
-coastline,cell_area_um2,1.62375e+06
+coastline,cell_area_um2,1.62911e+06
 coastline,core_area_um2,3.51518e+06
 coastline,die_area_um2,6.76333e+06
-coastline,excepted_endpoints,24308
+coastline,excepted_endpoints,24074
 coastline,exceptions,27
-coastline,hold_slack_ns,0.011619
+coastline,hold_slack_ns,0.044309
 coastline,max_delays_ns,8.68
 coastline,multicycles,3
 coastline,period_ns,8.68
-coastline,power_mw,93.2704
-coastline,setup_slack_ns,-2.02877
-coastline,synth_cells,131857
-coastline,timed_endpoints,105598
-coastline,wire_length_um,5.72693e+06
+coastline,power_mw,93.8697
+coastline,setup_slack_ns,0.003199
+coastline,synth_cells,131006
+coastline,timed_endpoints,105617
+coastline,wire_length_um,5.68597e+06
