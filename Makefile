@@ -27,7 +27,7 @@ SDC = flow/sdc/clocks.sdc flow/sdc/func.sdc flow/sdc/interfaces.sdc
 SETUP = flow/stages/setup.tcl
 
 .PHONY: synth floorplan global-place place ci ci-flow check-floorplan picture clean-flow FORCE cts reset-sim \
-  global-route route eco final
+  global-route route eco reparent final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
 global-place: $(BUILD)/3_1_global.odb
@@ -131,6 +131,7 @@ cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+reparent: $(BUILD)/5_4_clock.odb
 final: $(BUILD)/6_final.odb
 
 $(eval $(call stamp,cts,$(BUILD)/place.sha,$(LATE) flow/stages/cts.tcl flow/stages/balance.tcl flow/stages/trunk.tcl,))
@@ -139,7 +140,9 @@ $(eval $(call stamp,shift,$(BUILD)/grt.sha,$(LATE) flow/stages/shift_hold.tcl fl
 $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
 # The timing ECO reads the routed database and writes its own, which the final database takes.
 $(eval $(call stamp,eco,$(BUILD)/route.sha $(BUILD)/scan_links.sdc,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc flow/sdc/scan_links.sdc,))
-$(eval $(call stamp,final,$(BUILD)/eco.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
+# Late clock subtrees that the ECO's clock pass cannot move are taken up one level of the tree.
+$(eval $(call stamp,reparent,$(BUILD)/eco.sha,$(LATE) flow/stages/clock_reparent.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl,))
+$(eval $(call stamp,final,$(BUILD)/reparent.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb
 	rm -f $@
@@ -161,7 +164,11 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha $(BUILD)/5_2_route.odb
 	rm -f $@
 	CPUS=$(CPUS) flow/stages/eco.sh 2>&1 | tee $(BUILD)/eco.log
 
-$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_3_eco.odb
+$(BUILD)/5_4_clock.odb: $(BUILD)/reparent.sha $(BUILD)/5_3_eco.odb
+	rm -f $@
+	$(OPENROAD) flow/stages/clock_reparent.tcl 2>&1 | tee $(BUILD)/5_4_clock.log
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_4_clock.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
