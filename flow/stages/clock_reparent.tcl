@@ -72,18 +72,29 @@ proc read_new_extraction {odb} {
   }
 }
 
-# The buffer or delay cell that drives a node's clock net, and that cell's input pin, or {} if there is none.
-proc clock_parent {key} {
-  set net [[dict get $::clock_iterm $key] getNet]
+# The cell that drives a net, or NULL.
+proc clock_driver {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set parent [$iterm getInst]
-    if {![regexp {^sg13g2_(buf_|dlygate)} [[$parent getMaster] getName]]} {
-      return {}
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    return [list $parent [$parent findITerm A]]
   }
-  return {}
+  return NULL
+}
+
+# The buffer or delay cell that drives a node's clock net, and that cell's input pin, where a buffer drives that
+# input as well, else {}. A clock gate's output takes no more load, since the kit's gates come in one strength.
+proc clock_parent {key} {
+  set parent [clock_driver [[dict get $::clock_iterm $key] getNet]]
+  if {$parent eq "NULL" || ![regexp {^sg13g2_(buf_|dlygate)} [[$parent getMaster] getName]]} {
+    return {}
+  }
+  set input [$parent findITerm A]
+  set upper [clock_driver [$input getNet]]
+  if {$upper eq "NULL" || ![regexp {^sg13g2_buf_} [[$upper getMaster] getName]]} {
+    return {}
+  }
+  return [list $parent $input]
 }
 
 # Clock loads of a net, leaving out antenna diodes.
