@@ -413,6 +413,51 @@ cells, whose delay the routed result puts about 0.1 ns higher than the
 estimate). The worst hold path read -0.032 ns after the reading (routed
 -0.0295 ns, +0.105 ns before), and the round's hold repair then mended it.
 
+Moving late subtrees up the tree
+--------------------------------
+
+The ECO's clock pass can slow a subtree down, or take a balancing delay
+cell out above it. A subtree that is late with no delay cell above it
+stays late. In run ``rel-3`` these were lane 5's registers behind the ECO's
+slew buffers ``u_clock_slew_529024`` and ``u_clock_slew_629025``
+(``buf_16`` cells that the ECO puts beside registers far from their leaf).
+Both hang on the leaf ``clkbuf_leaf_38``, whose whole subtree sat 0.34 to
+0.355 ns after the register mean at the slow corner on sign-off's
+parasitics, and the clock check failed on them.
+
+A stage after the ECO (``flow/stages/clock_reparent.tcl``, ``make
+reparent``, database ``5_4_clock.odb``, which the final stage reads) takes
+such a subtree up one level. It reads the ECO's own extraction of its last
+database and measures the arrivals as the ECO's pass does. A node whose
+registers reach more than 0.25 ns from the mean has its clock input moved
+from the net of the buffer that drives it to that buffer's input net, where
+that removes the buffer's measured delay and brings the registers at least
+0.05 ns nearer the mean. The rules are these:
+
+* The node's parent must be a buffer or a delay cell, and a buffer must
+  drive the parent's input net. A clock gate's output net takes no new
+  load, and the trunk is left alone.
+* The net that takes the node must stay within the kit's fanout limit of
+  8 loads.
+* Antenna diodes within 30 um of the moved pin go with it.
+* The furthest node goes first, and among equals the one with the most
+  registers, so that a group moves with its buffer.
+
+No cell is added or moved, so only the changed clock nets are routed
+again. The stage then extracts its result in a session of its own and
+writes the timing and the arrivals again.
+
+In run ``rel-4`` (``runs/fp.rst``) the stage moved six nodes, among them
+``clkbuf_leaf_38`` onto the net above its parent ``clkbuf_3_0__f``, and
+routed eight clock nets again. Timing in the flow's constraints stayed as
+the ECO left it (setup +0.003 ns, hold +0.044 ns on its extraction), and
+no clock pin was left outside the windows. ``scripts/check_clock.py`` on
+the final database with sign-off's parasitics then read the registers at
+3.983 to 4.516 ns (slow, mean 4.265 ns, worst -283 ps at ``coef[65]``)
+and 1.696 to 1.998 ns (fast, worst +192 ps at ``coef[70]``), against
+3.978 to 4.622 ns and +355 ps in ``rel-3``; the SRAM clock pins are
+unchanged (worst -436 ps slow).
+
 Tool problems
 -------------
 

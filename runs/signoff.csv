@@ -7,12 +7,12 @@ coastline,core_area_um2,3.51518e+06
 coastline,die_area_um2,6.76333e+06
 coastline,excepted_endpoints,24074
 coastline,exceptions,27
-coastline,hold_slack_ns,0.044309
+coastline,hold_slack_ns,0.044303
 coastline,max_delays_ns,8.68
 coastline,multicycles,3
 coastline,period_ns,8.68
-coastline,power_mw,93.8697
-coastline,setup_slack_ns,0.003199
+coastline,power_mw,93.8573
+coastline,setup_slack_ns,0.003198
 coastline,synth_cells,131006
 coastline,timed_endpoints,105617
-coastline,wire_length_um,5.68597e+06
+coastline,wire_length_um,5.68512e+06
