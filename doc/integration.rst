@@ -261,6 +261,8 @@ power check reports it.
 ============================================ ================= ===============================================
 Figure                                       Value             Run
 ============================================ ================= ===============================================
+Total power, ``func``, workload              93.86 mW          sign-off ``power`` of ``rel-4``'s final database
+                                                               (release 1.1)
 Total power, ``func``, workload              93.87 mW          sign-off ``power`` of ``rel-3``'s final database
 Total power, ``func``, workload              93.27 mW          sign-off ``power`` of ``rel-1``'s final database
                                                                (release 1.0)
@@ -286,43 +288,32 @@ GDS, followed by the project's own checks of the floorplan, the clock
 trunk and arrivals, IR drop and supply EM, the scan shift simulation, the
 MBIST simulation and the four-state reset simulation.
 
-============================================ ============================================== ==========================
-Check                                        Release 1.0, run ``rel-1`` (``make signoff``)  Run ``fp-9h``
-============================================ ============================================== ==========================
+============================================ ============================================== ==============================================
+Check                                        Release 1.1, run ``rel-4`` (``make signoff``)  Release 1.0, run ``rel-1`` (``make signoff``)
+============================================ ============================================== ==============================================
 Function (bench, coverage, mutants)          pass                                           pass
 Gate-level simulation                        passes                                         passes
 Logic (size, equiv, rtl, structure,          all pass                                       all pass
 crossings)
 Layout (placement, macros, grid, routing,    all pass                                       all pass
 antenna, power, ir, parasitics)
-Decks (drc, lvs)                             both pass (the kit's main DRC rules; the       both pass (main rules)
+Decks (drc, lvs)                             both pass (the kit's main DRC rules; the       both pass (main rules; extra rules not run)
                                              extra rules were not run)
-Timing (slack, clocks, electrical, sdc,      slack fails (-2.029 ns, a scan link            all pass
-constrained, exceptions)                     between unrelated clocks; -0.155 ns
-                                             without it), electrical fails (3 load
-                                             misses); the rest pass
-Own checks                                   floorplan, supply, scan shift, MBIST and       clock fails as well
-                                             reset simulations pass; clock fails
-                                             (``partial_high`` +742 ps, CF1's BIST
-                                             clock +516 ps)
-============================================ ============================================== ==========================
+Timing (slack, clocks, electrical, sdc,      all pass (setup +0.003 ns slow, hold +0.044    slack fails (-2.029 ns, a scan link
+constrained, exceptions)                     ns fast)                                       between unrelated clocks), electrical
+                                                                                            fails (3 load misses); the rest pass
+Own checks                                   all six pass                                   clock fails (``partial_high`` +742 ps,
+                                                                                            CF1's BIST clock +516 ps); the rest pass
+============================================ ============================================== ==============================================
 
-Release 1.0 is ``rel-1``: its whole ``signoff run`` ended ``SIGNOFF
-FAIL`` (README, "Status" and "Release"). ``fp-9h``'s ended ``SIGNOFF
-PASS``, but that database was made by hand and ``make`` does not rebuild
-it. Run ``rel-3`` (``make signoff`` of the head's flow, commit
-``b1889ba``) ended ``SIGNOFF PASS coastline: 28 passed``, with setup
-+0.003 ns at the slow corner and hold +0.044 ns at the fast one, and its
-own checks pass except the clock arrivals at the slow corner (lane 5's
-``product[27]`` +355 ps against 300 ps); it has had no ``--release`` run.
-The hand-off views were built by ``make handoff`` from ``rel-3``'s final
-database (a worktree of commit ``25527fa`` with ``rel-3``'s build folder,
-CPUs 0 to 7, 4 threads, at low priority beside the sign-off run): the
-corner sessions read setup +0.003 ns (slow), +2.159 ns (typical) and
-+2.882 ns (fast), and hold +0.148, +0.117 and +0.044 ns, as sign-off read
-(+0.0032 and +0.0443 ns). The views of ``rel-1`` (-1.947 ns of setup at
-the slow corner, the scan link of its sign-off miss) are no longer in the
-build folder.
+Release 1.1 is ``rel-4`` (``make signoff`` of commit ``b744c98``), whose
+whole ``signoff run`` ended ``SIGNOFF PASS coastline: 28 passed`` (README,
+"Status" and "Release"); release 1.0 (``rel-1``) ended ``SIGNOFF FAIL``.
+The hand-off views were built by ``make handoff`` from ``rel-4``'s final
+database (in ``rel-4``'s clone, CPUs 0 to 3, 4 threads, at low priority
+beside the make's own checks): the corner sessions read setup +0.003 ns (slow),
++2.159 ns (typical) and +2.882 ns (fast), and hold +0.148, +0.099 and
++0.044 ns, as sign-off read (+0.0032 and +0.0443 ns).
 
 These are not covered by the sign-off or the own checks.
 

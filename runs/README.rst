@@ -166,12 +166,17 @@ rel-3     ``make signoff`` at commit ``b1889ba`` (the ECO's clock pass and the
           up to detailed routing, so its columns are ``rel-2``'s; four new
           ECO rounds, final database and GDS; ``SIGNOFF PASS`` (28 passed,
           setup +0.003 ns, hold +0.044 ns), own clock check fails at the
-          slow corner (+355 ps)
+          slow corner (+355 ps); its ``--release`` run passes
+rel-4     ``make signoff`` at commit ``b744c98`` on hard links of ``rel-3``'s
+          stages up to the ECO: the clock stage moved six late subtrees up
+          the tree (``flow/stages/clock_reparent.tcl``), final database and
+          GDS; ``SIGNOFF PASS`` (28 passed, setup +0.003 ns, hold +0.044 ns)
+          and every own check passes; release 1.1
 ========= ======================================================================
 
 ``routed.png`` shows the final database of ``rel-1`` (release 1.0) and
-``routed-rel-2.png`` and ``routed-rel-3.png`` those of ``rel-2`` and
-``rel-3`` (``flow/picture.tcl`` with
+``routed-rel-2.png``, ``routed-rel-3.png`` and ``routed-rel-4.png`` those
+of ``rel-2``, ``rel-3`` and ``rel-4`` (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
