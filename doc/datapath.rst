@@ -84,8 +84,8 @@ multiply 1    spine times the signed upper and unsigned lower 6 bits
 multiply 2    sum of the two partial products (29 bits)
 accumulate    one 35-bit adder, two accumulators that rotate
 capture       finished real and imaginary sums
-round         add ``2^(d-1)`` when the shift ``d`` is not 0
-shift         arithmetic shift right by ``d``
+round         add ``2^(d-1)`` when the shift ``d`` is not 0, register ``d``
+shift         arithmetic shift right by the registered ``d``
 saturate      clip to 16 bits, pulse ``saturated`` on a clipped part
 ============= ======================================================
 
@@ -222,7 +222,8 @@ idle. The memory window is served only while it is 1, and the datapath makes
 no request then.
 
 When ``RUN`` rises, every valid count and every armed bit is cleared, unless
-``PRESET`` was written while ``RUN`` was 0. ``PRESET`` loads the counter, sets
+``PRESET`` was written while ``RUN`` was 0. A set taken in the cycle of the
+rise is counted from the cleared counts and advances the counter. ``PRESET`` loads the counter, sets
 every valid count to 64 and arms every scale in the cycle of the write, also
 while running. ``DP_RESET`` drives a second ``reset_sync`` whose output resets
 the frame control, decimator, scheduler, lanes, smoothing, eigen engine,
@@ -258,11 +259,13 @@ Gate                               Enable
 ================================== ===============================================
 decimator, scheduler, every lane   frame taken, frame start or lane array busy
 delay lines, coefficient store     the above, ``HALTED`` or MBIST
-smoothing                          the above, smoothing not idle, ``HALTED`` or MBIST
+smoothing                          the above, smoothing not idle, ``HALTED``, MBIST,
+                                   a ``PRESET`` write or a ``RUN`` rise that clears
+                                   the armed bits
 eigen engine                       matrix valid, engine not idle, record valid or
                                    its ``OCC`` clear
-output FIFO                        record valid, FIFO not empty, output port busy,
-                                   ``HALTED`` or MBIST
+output FIFO                        record valid, record being written, FIFO not
+                                   empty, output port busy, ``HALTED`` or MBIST
 ================================== ===============================================
 
 Every gate is forced on by ``test_mode``. The frame control, register file,

@@ -28,6 +28,9 @@ yosys rename -enumerate -pattern wide_adder_% t:\$alu r:Y_WIDTH>=12 %i
 foreach path [split [string trim [tee -q -s result.string select -list t:\$alu r:Y_WIDTH>=12 %i]] "\n"] {
   setattr -set submod "\"[lindex [split $path /] end]\"" $path
 }
+# Name every internal wire first: submod names the unnamed signals at a new module's ports n1, n2, ... in an
+# order that varies from run to run, and the names decide the order in which placement reads the nets.
+autoname
 submod
 
 # fine synthesis, with the adders mapped to Kogge-Stone carry trees

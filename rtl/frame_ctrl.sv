@@ -64,6 +64,7 @@ module frame_ctrl
   logic                    run_rise;
   logic                    preset_held;
   logic [OCTAVES-1:0][6:0] valid_count;
+  logic [OCTAVES-1:0][6:0] base_count;
   logic [2:0]              octave_next;
   logic [6:0]              first_next;
   logic [6:0]              second_next;
@@ -114,23 +115,26 @@ module frame_ctrl
   assign shifted_count = 6'(count >> octave_next);
 
   // update the valid counts
+  // A take in the cycle of the RUN rise starts from the cleared counts.
+  assign base_count = disarm_all ? '0 : valid_count;
+
   always_comb begin
-    parent_count = valid_count[0];
+    parent_count = base_count[0];
     for (int o = 1; o < OCTAVES; o++) begin
       if (octave_next == 3'(o)) begin
-        parent_count = valid_count[o-1];
+        parent_count = base_count[o-1];
       end
     end
   end
 
-  assign first_next = (valid_count[0] == FULL) ? FULL : valid_count[0] + 7'd1;
+  assign first_next = (base_count[0] == FULL) ? FULL : base_count[0] + 7'd1;
   assign second_valid = parent_count >= 7'd11;
 
   always_comb begin
     second_next = 7'd0;
     for (int o = 1; o < OCTAVES; o++) begin
       if (octave_next == 3'(o) && second_valid) begin
-        second_next = (valid_count[o] == FULL) ? FULL : valid_count[o] + 7'd1;
+        second_next = (base_count[o] == FULL) ? FULL : base_count[o] + 7'd1;
       end
     end
   end
@@ -174,14 +178,17 @@ module frame_ctrl
         for (int o = 0; o < OCTAVES; o++) begin
           valid_count[o] <= FULL;
         end
-      end else if (disarm_all) begin
-        valid_count <= '0;
-      end else if (take) begin
-        count <= count + 1'b1;
-        valid_count[0] <= first_next;
-        for (int o = 1; o < OCTAVES; o++) begin
-          if (octave_next == 3'(o)) begin
-            valid_count[o] <= second_next;
+      end else begin
+        if (disarm_all) begin
+          valid_count <= '0;
+        end
+        if (take) begin
+          count <= count + 1'b1;
+          valid_count[0] <= first_next;
+          for (int o = 1; o < OCTAVES; o++) begin
+            if (octave_next == 3'(o)) begin
+              valid_count[o] <= second_next;
+            end
           end
         end
       end
@@ -278,6 +285,6 @@ module frame_ctrl
   // enable the unit clocks
   assign gate_frame = take || frame_start || sched_busy;
   assign gate_memory = gate_frame || halted || mbist_mode;
-  assign gate_smooth = gate_frame || !smooth_idle || halted || mbist_mode;
+  assign gate_smooth = gate_frame || !smooth_idle || halted || mbist_mode || arm_all || disarm_all;
 
 endmodule

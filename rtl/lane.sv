@@ -42,6 +42,7 @@ module lane
   logic signed [35:0] rounded_re;
   logic signed [35:0] rounded_im;
   logic               rounded_valid;
+  logic [4:0]         rounded_shift;
   logic signed [35:0] shifted_re;
   logic signed [35:0] shifted_im;
   logic               shifted_valid;
@@ -130,6 +131,7 @@ module lane
   end
 
   // round, shift and saturate
+  // The shift that set the bias travels with the rounded sums, so one pass uses one shift.
   always_comb begin
     bias = '0;
     if (shift != 5'd0) begin
@@ -142,10 +144,12 @@ module lane
       rounded_re <= '0;
       rounded_im <= '0;
       rounded_valid <= 1'b0;
+      rounded_shift <= 5'd0;
     end else begin
       rounded_re <= 36'(final_re) + bias;
       rounded_im <= 36'(final_im) + bias;
       rounded_valid <= final_valid;
+      rounded_shift <= shift;
     end
   end
 
@@ -155,8 +159,8 @@ module lane
       shifted_im <= '0;
       shifted_valid <= 1'b0;
     end else begin
-      shifted_re <= rounded_re >>> shift;
-      shifted_im <= rounded_im >>> shift;
+      shifted_re <= rounded_re >>> rounded_shift;
+      shifted_im <= rounded_im >>> rounded_shift;
       shifted_valid <= rounded_valid;
     end
   end
