@@ -142,7 +142,7 @@ Ports                            Mode                      Max delay (ns)    Clo
 rising edge of ``out_clk``, and the receiver samples them on the next
 rising edge. One ADC frame of 64 ``adc_sck`` periods lasts exactly 480 core
 cycles at the nominal frequencies. In the bench's workload run the busiest
-unit needed 438 of those cycles, so a ``clk`` slightly slower than nominal
+unit needed 434 of those cycles, so a ``clk`` slightly slower than nominal
 against ``adc_sck`` still keeps up.
 
 Reset

@@ -122,6 +122,10 @@ inside the chip, which is harmless because no register or memory has a read
 side effect. A request, once issued, always completes. Consecutive transfers
 need ``spi_cs_n`` high for at least one ``spi_sck`` period (100 ns).
 
+A transfer that ``rst_n`` interrupts is lost. ``rst_n`` also clears the bit
+counter, so edges clocked after its release with ``spi_cs_n`` still low count
+as a new transfer. Raise ``spi_cs_n`` first.
+
 Address map
 -----------
 
@@ -152,7 +156,8 @@ other time does nothing, reads return 0, and ``FLAGS.WINDOW`` is set. A
 window access to OF while the output port is still sending records takes the
 port in the next cycle and delays the output port's fetch. Records are not
 corrupted, but a window write to a word of a queued record is sent in that
-record.
+record. Record ``k`` after a chip or datapath reset is held in OF words
+``4(k mod 64)`` to ``4(k mod 64) + 3``, word 0 first.
 
 Registers
 ---------
@@ -199,9 +204,15 @@ takes the counter's value, and the counter then increments, so ``COUNT`` reads
 Occupancy units ``u``: 0 lane array, 1 to 4 the DL0 to DL3 ports, 5 and 6 the
 SM0 and SM1 ports, 7 decimator, 8 eigen engine. Units 0 to 7 count the core
 cycles that one frame's work occupies them. Unit 8 counts the cycles that one
-matrix occupies the eigen engine. A unit overrun is set when the next frame's
-work arrives before the unit has finished the last one. The eigen overrun is
-set when a matrix arrives at a full queue, and that matrix is dropped.
+matrix occupies the eigen engine. A sample set that arrives while the lane
+array is busy is dropped, and sets the overruns of the lane array and of each
+delay-line port and the decimator that the running frame has used so far. An
+SM0 or SM1 overrun is set when the next frame's work arrives before the port
+has finished the last one. The eigen overrun is set when a matrix arrives at a
+full queue, and that matrix is dropped.
+
+A ``SHIFT[v]`` write while running applies from a lane pass boundary, so
+each pass uses the old or the new value.
 
 Writing ``PRESET`` loads the sample counter with the value written, fills the
 delay lines' valid counts and arms every scale, as if the chip had run for
@@ -215,7 +226,8 @@ After reset ``CTRL`` is 0 and the datapath is halted. Load the coefficient
 store through the window, set ``SHIFT``, then set ``RUN``. Clearing ``RUN``
 stops the datapath from starting a new frame. Work already started (the
 smoothing update of the last frame, queued matrices and records) finishes,
-and then ``STATUS.HALTED`` becomes 1. When ``RUN`` is set again, every
+and then ``STATUS.HALTED`` becomes 1. The output port may still be sending
+the last records then. When ``RUN`` is set again, every
 delay-line valid count and every armed bit is cleared, unless ``PRESET`` was
 written while halted, so a window never joins samples from both sides of a
 halt.
@@ -239,7 +251,8 @@ Resets
      - ``CTRL.DP_RESET``
      - decimator, scheduler, lanes, smoothing, eigen engine and queue,
        output FIFO pointers, output port sequencer, sample counter, valid
-       counts and armed bits
+       counts, armed bits and ``OCC[8]``; ``OCC[0]`` to ``OCC[7]`` keep
+       their values
      - 4 core cycles
    * - Sample port
      - ``CTRL.SP_RESET``
@@ -261,12 +274,17 @@ must be stable for that time before ``rst_n`` rises.
 sample counter to 0. While it is set, the datapath accepts and discards ADC
 sample sets, the output port sends nothing (a record in progress is cut
 short, with ``out_valid`` low from the next ``out_clk`` cycle) and the memory
-window is refused. ``SP_RESET`` reaches the ``adc_sck`` domain through a
-synchronizer and acts as long as it is set. A frame in progress when it is
+window is refused. A ``PRESET`` write while ``DP_RESET`` is set is lost.
+``STATUS.HALTED`` reads 0 while ``DP_RESET`` is set. ``SP_RESET`` reaches the
+``adc_sck`` domain through a synchronizer and acts as long as it is set. A frame in progress when it is
 set is lost, and so is every frame sent while it is set. ``out_clk`` keeps
 running through ``DP_RESET``, because only ``rst_n`` stops the divider. Neither register bit touches
 the handshake toggles, so no reset makes an edge that the other side takes as
 a request.
+
+No reset clears a memory. A reset that asserts while the datapath works
+leaves the delay-line and smoothing words of the frames in progress
+undefined.
 
 MBIST
 -----
