@@ -1283,6 +1283,191 @@ module coastline_tb;
     drain();
   endtask
 
+  // RUN rise test levels, marks on y only
+  localparam logic [15:0] RISE_X = 16'd1000;
+  localparam logic [15:0] RISE_Y = 16'd700;
+  localparam logic [15:0] RISE_Z = 16'd300;
+  localparam int RISE_TRIALS = 12;
+  localparam int RISE_FIRST_OFFSET = -7;
+
+  function automatic logic [47:0] rise_set(input logic [15:0] y);
+    return {RISE_X, y, RISE_Z};
+  endfunction
+
+  // Keep the source streaming steady sets
+  task automatic rise_feed();
+    for (int i = 0; i < 40; i++)
+      u_adc.queue.push_back(rise_set(RISE_Y));
+  endtask
+
+  // Resume from a halt with edge 56 a number of core cycles after the handoff of a marked set, then halt in the
+  // next frame. A followed trial sends a second marked set in that frame, a single trial leaves its slot empty.
+  task automatic rise_trial(input int trial, input int offset, input bit followed, output bit taken,
+                            output logic [23:0] next_count);
+    logic [15:0] marker;
+    logic [15:0] follower;
+    logic [31:0] value;
+    logic [31:0] word_before;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [23:0] count_before;
+    logic [23:0] count_after;
+    realtime handoff;
+    string what;
+    int frames;
+    int word;
+
+    marker = 16'h1000 + 16'(trial);
+    follower = 16'h2000 + 16'(trial);
+    what = $sformatf("trial %0d, RUN at handoff %0d cycles", trial, offset);
+    if (followed)
+      what = {"followed ", what};
+
+    // Read the counter and the y word that the next frame writes
+    reg_read(REG_COUNT, value);
+    count_before = value[23:0];
+    word = 64 + int'(count_before % 64);
+    win_read(REGION_DL, word, word_before);
+
+    // Queue a set to discard and the marked set behind the frame in progress
+    u_adc.wait_frames(1);
+    u_adc.queue.delete();
+    u_adc.queue.push_back(rise_set(RISE_Y));
+    u_adc.queue.push_back(rise_set(marker));
+    if (followed) begin
+      u_adc.queue.push_back(rise_set(follower));
+      rise_feed();
+    end
+    handoff = u_adc.handoff_time + 2.0 * FRAME_NS;
+
+    // Resume near the marked handoff, halt mid-frame
+    // An idle source restarts 128 ADC periods after the marked frame's start, which keeps the frame phase.
+    fork
+      begin
+        if (!followed) begin
+          wait_until(handoff + 111.5 * ADC_PERIOD_NS);
+          rise_feed();
+        end
+      end
+      begin
+        reg_write_at(REG_CTRL, RUN, handoff + offset * clk_period);
+        reg_write_at(REG_CTRL, 0, handoff + 1.45 * FRAME_NS);
+      end
+    join
+    wait_status(HALTED | FIFO_EMPTY, HALTED | FIFO_EMPTY, 20, what);
+
+    // Find the marked set in the delay line
+    reg_read(REG_COUNT, value);
+    count_after = value[23:0];
+    win_read(REGION_DL, word, first_word);
+    taken = first_word == {marker, 16'h0};
+    frames = int'(taken) + int'(followed);
+    if (followed) begin
+      win_read(REGION_DL, 64 + int'((count_before + 24'(frames) - 24'd1) % 64), second_word);
+      if (second_word != {follower, 16'h0})
+        fail($sformatf("%s: the second set's y word %0d reads %h, expected %h", what,
+                       64 + int'((count_before + 24'(frames) - 24'd1) % 64), second_word, {follower, 16'h0}));
+    end else if (!taken && first_word != word_before) begin
+      fail($sformatf("%s: y word %0d changed from %h to %h without the marked set", what, word, word_before,
+                     first_word));
+    end
+
+    // Expect one count per set taken
+    if (taken)
+      note($sformatf("%s: marked set taken, COUNT %0d to %0d", what, count_before, count_after));
+    else
+      note($sformatf("%s: marked set discarded, COUNT %0d to %0d", what, count_before, count_after));
+    next_count = count_before + 24'(frames);
+    if (count_after != next_count)
+      fail($sformatf("%s: COUNT went from %0d to %0d with %0d sets taken", what, count_before, count_after, frames));
+  endtask
+
+  // RUN set in the core cycle in which the frame control takes a sample set
+  task automatic run_rise_take();
+    logic [31:0] value;
+    logic [63:0] sum;
+    logic [23:0] count;
+    longint product;
+    int offset;
+    int last_taken;
+    int first_discarded;
+    bit taken;
+
+    chip_reset(200.0, 0);
+    #100;
+    u_adc.stop();
+    u_adc.wait_idle();
+
+    // Load one real tap per voice, no shift
+    foreach (coefficients[i])
+      coefficients[i] = '0;
+    coefficients[0] = {4{16'h0001}};
+    coefficients[64] = {4{16'h0001}};
+    foreach (shifts[v])
+      shifts[v] = '0;
+    load_coefficients();
+    note("coefficients loaded");
+
+    // Fill the octave-0 delay line and windows
+    // Every octave-0 window must start after 64 steady samples, at count 80 at the latest.
+    reg_write(REG_CTRL, RUN);
+    u_checker.restart();
+    u_checker.expect_any();
+    for (int i = 0; i < 3; i++)
+      rise_feed();
+    u_adc.wait_frames(84);
+    reg_write_at(REG_CTRL, 0, mid_frame($realtime + u_spi.edge_offset(56)));
+    wait_status(HALTED | FIFO_EMPTY, HALTED | FIFO_EMPTY, 40, "halt after the fill");
+    reg_read(REG_COUNT, value);
+    note($sformatf("filled, halted at COUNT %0d", value));
+    u_checker.expect_none();
+
+    // Sweep the rise over the take, one core cycle per trial
+    // The last trial that takes the marked set has the rise in the take's cycle.
+    last_taken = RISE_FIRST_OFFSET - 1;
+    first_discarded = RISE_FIRST_OFFSET + RISE_TRIALS;
+    for (int j = 0; j < RISE_TRIALS; j++) begin
+      offset = RISE_FIRST_OFFSET + j;
+      rise_trial(j, offset, 0, taken, count);
+      if (taken)
+        last_taken = offset;
+      else if (first_discarded > offset)
+        first_discarded = offset;
+    end
+    if (last_taken < RISE_FIRST_OFFSET || first_discarded >= RISE_FIRST_OFFSET + RISE_TRIALS
+        || last_taken > first_discarded)
+      fail($sformatf("the sweep from %0d to %0d cycles did not bracket the take (last taken %0d, first discarded %0d)",
+                     RISE_FIRST_OFFSET, RISE_FIRST_OFFSET + RISE_TRIALS - 1, last_taken, first_discarded));
+
+    // Repeat the rise in the take's cycle with a set following
+    note($sformatf("take in the rise's cycle at %0d cycles, repeating it with a set following", last_taken));
+    rise_trial(RISE_TRIALS, last_taken, 1, taken, count);
+    if (!taken)
+      fail($sformatf("followed trial at %0d cycles: the marked set is not in the delay line, though the sweep took it",
+                     last_taken));
+
+    // Check the octave-0 Sxx sums
+    // With x steady in every delay-line word, each octave-0 sample adds (2 RISE_X)^2 once to each window.
+    product = 4 * longint'(RISE_X) * longint'(RISE_X);
+    for (int v = 0; v < VOICES; v++) begin
+      longint samples_in;
+      samples_in = longint'(24'(count - 24'd1 - 24'(2 * v + 1)) % 16) + 1;
+      win_read(REGION_SM, 18 * v, value);
+      sum[31:0] = value;
+      win_read(REGION_SM, 18 * v + 1, value);
+      sum[63:32] = value;
+      if (sum != 64'(samples_in * product))
+        fail($sformatf("SM0 Sxx of octave 0 voice %0d holds %0d, expected %0d samples of %0d up to count %0d", v,
+                       $signed(sum), samples_in, product, count - 24'd1));
+    end
+    note("octave-0 Sxx sums read");
+
+    // Stop the source
+    u_adc.stop();
+    u_adc.wait_idle();
+    check_flags("rise_take");
+  endtask
+
   // Expected MBIST result of the stuck cell given by plusargs
   task automatic stuck_cell(output bit faulty, output int pass, output int macro, output int address,
                             output int element, output logic [63:0] syndrome);
@@ -1453,6 +1638,7 @@ module coastline_tb;
       "registers": run_registers();
       "resets": run_resets();
       "halt": run_halt();
+      "rise_take": run_rise_take();
       "preset7": run_preset7();
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
