@@ -1468,6 +1468,233 @@ module coastline_tb;
     check_flags("rise_take");
   endtask
 
+  // Records kept for window checks
+  bit keep_headers = 0;
+  logic [31:0] kept_headers[$];
+  realtime kept_starts[$];
+
+  always @(record_count)
+    if (keep_headers) begin
+      kept_headers.push_back(record[127:96]);
+      kept_starts.push_back(record_start);
+    end
+
+  task automatic keep_records();
+    kept_headers.delete();
+    kept_starts.delete();
+    keep_headers = 1;
+  endtask
+
+  // Window ends in record order
+  function automatic void window_ends(input logic [23:0] first, input int frames, ref logic [31:0] ends[$]);
+    logic [23:0] count;
+    int phase;
+    ends.delete();
+    for (int k = 0; k < frames; k++) begin
+      count = first + 24'(k);
+      for (int o = 0; o < 8; o++) begin
+        if (o > 0 && (count & ((24'(1) << o) - 24'(1))) != (24'(1) << (o - 1)))
+          continue;
+        phase = (int'(4'(count >> o)) + 32 - 3 * o) % 16;
+        if (phase % 2 == 0 && phase / 2 < VOICES)
+          ends.push_back({3'(o), 3'(phase / 2), 2'b00, count});
+      end
+    end
+  endfunction
+
+  // Expect one record per window end and no other
+  task automatic check_window_ends(input logic [23:0] first, input int frames, input string what);
+    logic [31:0] ends[$];
+    bit matched[$];
+    bit seen_scale[8][8];
+    string window;
+    string mark;
+    string line;
+    int octave;
+    int voice;
+    int found;
+    int sent;
+
+    window_ends(first, frames, ends);
+    foreach (kept_headers[i])
+      matched.push_back(0);
+    foreach (seen_scale[o, v])
+      seen_scale[o][v] = 0;
+    sent = 0;
+    line = "";
+    foreach (ends[e]) begin
+      octave = ends[e][31:29];
+      voice = ends[e][28:26];
+      window = seen_scale[octave][voice] ? "later" : "first";
+      found = -1;
+      foreach (kept_headers[i])
+        if (found < 0 && !matched[i] && (kept_headers[i] & 32'hFCFF_FFFF) == ends[e])
+          found = i;
+      if (found >= 0) begin
+        matched[found] = 1;
+        sent++;
+      end else begin
+        fail($sformatf("%s: no record for the %s window of octave %0d voice %0d, ending at count %h", what, window,
+                       octave, voice, ends[e][23:0]));
+      end
+      if (!seen_scale[octave][voice]) begin
+        mark = found >= 0 ? "" : "(missing)";
+        line = {line, $sformatf(" %0d.%0d@%h%s", octave, voice, ends[e][23:0], mark)};
+      end
+      seen_scale[octave][voice] = 1;
+    end
+    foreach (kept_headers[i])
+      if (!matched[i])
+        fail($sformatf("%s: record of octave %0d voice %0d at count %h, where no window ends", what,
+                       kept_headers[i][31:29], kept_headers[i][28:26], kept_headers[i][23:0]));
+    note($sformatf("%s: %0d of %0d window ends sent, %0d records; first windows (octave.voice@count):%s", what,
+                   sent, ends.size(), kept_headers.size(), line));
+  endtask
+
+  // Frames after a PRESET
+  task automatic preset_frames(input logic [23:0] preset, input int frames, input realtime start, input string what);
+    wait_until(start);
+    for (int i = 0; i < frames; i++)
+      u_adc.queue.push_back(u_adc.random_set());
+    u_adc.wait_frames(frames);
+    note($sformatf("%s: %0d frames sent, %0d records", what, frames, kept_headers.size()));
+    drain();
+    keep_headers = 0;
+    reg_expect(REG_COUNT, {8'h00, preset + 24'(frames)}, '1, {what, ": COUNT after the frames"});
+    check_flags(what);
+    check_window_ends(preset, frames, what);
+  endtask
+
+  // PRESET while running and idle
+  task automatic preset_idle(input logic [23:0] preset, input int lead_frames, input int settle, input int delay);
+    realtime write_time;
+    string what;
+
+    what = $sformatf("PRESET %h while running", preset);
+
+    // Clear the counter and armed bits
+    datapath_quiet = 1;
+    reg_write(REG_CTRL, RUN | DP_RESET);
+    reg_write(REG_CTRL, RUN);
+    datapath_quiet = 0;
+    u_checker.restart();
+    u_checker.expect_none();
+    keep_records();
+
+    // Send a few frames
+    for (int i = 0; i < lead_frames; i++)
+      u_adc.queue.push_back(u_adc.random_set());
+    u_adc.wait_frames(lead_frames);
+
+    // Write PRESET with RUN still set, after the smoothing has finished the last frame, about 650 core cycles
+    // after its handoff. With the ADC stopped, the lanes and the smoothing stay idle until the next frame.
+    write_time = u_adc.handoff_time + settle * clk_period;
+    reg_write_at(REG_PRESET, {8'h00, preset}, write_time);
+    u_checker.expect_any();
+    note($sformatf("%s: written %0d core cycles after the handoff of frame %0d", what, settle, lead_frames - 1));
+    note($sformatf("%s: frames from %0d core cycles after the write", what, delay));
+    preset_frames(preset, 60, write_time + delay * clk_period, what);
+  endtask
+
+  // PRESET between RUN clear and HALTED
+  task automatic preset_halting(input logic [23:0] preset);
+    localparam int LAST = 98;
+    realtime handoff;
+    realtime write_time;
+    realtime latency;
+    realtime least;
+    int base;
+    int count;
+    int found;
+    string what;
+
+    what = $sformatf("PRESET %h before HALTED", preset);
+
+    // Resume without a preset
+    datapath_quiet = 1;
+    reg_write(REG_CTRL, DP_RESET);
+    reg_write(REG_CTRL, RUN);
+    datapath_quiet = 0;
+    u_checker.restart();
+    u_checker.expect_any();
+    keep_records();
+    base = u_adc.frames_done;
+    u_adc.continuous = 1;
+
+    // Time the first octave-0 records
+    u_adc.wait_frames(LAST - 1);
+    least = 1.0e9;
+    foreach (kept_headers[i]) begin
+      count = int'(kept_headers[i][23:0]);
+      latency = (kept_starts[i] - u_adc.handoffs[base + count]) / clk_period;
+      if (latency < least)
+        least = latency;
+    end
+    note($sformatf("%s: %0d records after resuming, the earliest %0.0f core cycles after its handoff", what,
+                   kept_headers.size(), least));
+    if (kept_headers.size() == 0) begin
+      fail($sformatf("%s: no record within %0d frames of resuming", what, LAST - 1));
+      return;
+    end
+
+    // Frame LAST closes an armed octave-0 window, so the eigen engine keeps HALTED at 0 until its record is in
+    // the output FIFO. Clear RUN a few cycles into the frame, and write PRESET 100 cycles before the record
+    // reaches the port but after the smoothing, which ends about 650 cycles after the handoff.
+    handoff = u_adc.handoff_time + 2.0 * FRAME_NS;
+    write_time = handoff + (least - 100.0) * clk_period;
+    if (write_time < handoff + 720.0 * clk_period) begin
+      fail($sformatf("%s: records come %0.0f core cycles after their handoff, too soon to write after the smoothing",
+                     what, least));
+      return;
+    end
+    reg_write_at(REG_CTRL, 0, handoff + 40.0 * clk_period);
+    reg_write_at(REG_PRESET, {8'h00, preset}, write_time);
+    note($sformatf("%s: RUN cleared 40 and PRESET written %0.0f core cycles after the handoff of frame %0d", what,
+                   (write_time - handoff) / clk_period, LAST));
+    wait_status(HALTED | FIFO_EMPTY, HALTED | FIFO_EMPTY, 10, what);
+
+    // Expect frame LAST's record well after the write
+    found = -1;
+    foreach (kept_headers[i])
+      if (kept_headers[i][23:0] == 24'(LAST))
+        found = i;
+    if (found < 0)
+      fail($sformatf("%s: no record for frame %0d, which RUN was cleared in", what, LAST));
+    else if (kept_starts[found] < write_time + 50.0 * clk_period)
+      fail($sformatf("%s: the record of frame %0d reached the port only %0.0f core cycles after the write", what,
+                     LAST, (kept_starts[found] - write_time) / clk_period));
+    reg_expect(REG_COUNT, {8'h00, preset}, '1, {what, ": COUNT while halted"});
+
+    // Set RUN and send the frames
+    u_adc.stop();
+    u_adc.wait_idle();
+    u_checker.restart();
+    keep_records();
+    reg_write(REG_CTRL, RUN);
+    preset_frames(preset, 60, $realtime, what);
+  endtask
+
+  // PRESET with the smoothing idle
+  task automatic run_preset_running();
+    bit ok;
+
+    // Load the stream case's coefficients from reset
+    load_case("stream", ok);
+    if (!ok)
+      return;
+    u_adc.stop();
+    u_adc.wait_idle();
+    chip_reset(200.0, 0);
+    #100;
+    load_coefficients();
+    note("coefficients loaded");
+
+    // Write PRESET running, then halting
+    preset_idle(24'h39FD7A, 1, 1000, 0);
+    preset_idle(24'hFFFFD6, 6, 3000, 4000);
+    preset_halting(24'hA6F28D);
+  endtask
+
   // Expected MBIST result of the stuck cell given by plusargs
   task automatic stuck_cell(output bit faulty, output int pass, output int macro, output int address,
                             output int element, output logic [63:0] syndrome);
@@ -1639,6 +1866,7 @@ module coastline_tb;
       "resets": run_resets();
       "halt": run_halt();
       "rise_take": run_rise_take();
+      "preset_running": run_preset_running();
       "preset7": run_preset7();
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
