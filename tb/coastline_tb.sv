@@ -725,6 +725,240 @@ module coastline_tb;
     note($sformatf("eigen engine occupancy %0d cycles", value));
   endtask
 
+  // Records of one scale, kept for a check after the run
+  logic [23:0] scale_counts[$];
+  logic [31:0] scale_powers[$];
+
+  task automatic watch_scale(input int octave, input int voice);
+    int seen;
+    seen = record_count;
+    forever begin
+      wait (record_count != seen);
+      seen = record_count;
+      if (int'(record[127:125]) == octave && int'(record[124:122]) == voice) begin
+        scale_counts.push_back(record[119:96]);
+        scale_powers.push_back(record[95:64]);
+      end
+    end
+  endtask
+
+  // Lane result with the rounding bias of one shift and the shift of another; a clean pass has them equal
+  function automatic longint lane_result(input longint accumulator, input int bias_shift, input int shift);
+    longint value;
+    value = accumulator;
+    if (bias_shift > 0)
+      value += 64'sd1 <<< (bias_shift - 1);
+    value = value >>> shift;
+    if (value > 32767)
+      value = 32767;
+    if (value < -32768)
+      value = -32768;
+    return value;
+  endfunction
+
+  // Product xr xr + xi xi of a pass whose imaginary sum is 0
+  function automatic longint pass_power(input longint accumulator, input int bias_shift, input int shift);
+    return lane_result(accumulator, bias_shift, shift) ** 2 + lane_result(0, bias_shift, shift) ** 2;
+  endfunction
+
+  // Record word 1 of a trace whose sums need no block exponent
+  function automatic logic [31:0] power_word(input longint trace);
+    int shift;
+    shift = 0;
+    while ((trace >>> shift) >= 64'sd16777216 || (trace >>> shift) < -64'sd16777216)
+      shift++;
+    return {8'(shift), 24'(trace >>> shift)};
+  endfunction
+
+  // SHIFT[v] written across the end of a lane pass, once in each core cycle of a range
+  task automatic run_shift_pass();
+    localparam int OFFSETS = 29;
+    localparam int WRITES = 2 * OFFSETS;
+    localparam int FRAMES = 2 * WRITES + 18;
+    int voice;
+    int low_shift;
+    int high_shift;
+    int first_offset;
+    int amplitude;
+    int coefficient;
+    longint accumulator;
+    int shift_before[FRAMES];
+    int shift_after[FRAMES];
+    int write_offset[FRAMES];
+    int frame;
+    int offset;
+    int value;
+    int checked;
+    int expected;
+    realtime sync;
+    realtime first_handoff;
+    realtime handoff;
+    logic [31:0] word;
+    logic [23:0] first_count;
+
+    voice = 2;
+    low_shift = 6;
+    high_shift = 8;
+    first_offset = 84;
+    amplitude = 100;
+    coefficient = 225;
+
+    // Only tap pair 31 of the voice is set, so a constant x input gives acc = 2 x 100 x 225 = 45000 on
+    // every octave-0 x pass. Rounded for one shift and shifted by the other, it gives 175 or 705 against
+    // the clean 176 and 703, and the imaginary part 2 against 0.
+    accumulator = 2 * longint'(amplitude) * longint'(coefficient);
+
+    chip_reset(200.0, 0);
+    #100;
+    u_adc.stop();
+    u_adc.wait_idle();
+
+    // Load the voice's coefficients and shift
+    for (int address = 0; address < 64; address++)
+      win_write(REGION_CF + voice / 4, 2 * address + (voice % 4) / 2,
+                address == 62 ? {20'h0, 12'(coefficient)} << (16 * (voice % 2)) : 32'h0);
+    reg_write(REG_SHIFT + 8'(voice), 32'(low_shift));
+    reg_write(REG_PRESET, 32'h0009_3C00);
+    reg_write(REG_FLAGS, '1);
+    note($sformatf("voice %0d: tap pair 31 at %0d, SHIFT %0d, PRESET 093c00", voice, coefficient, low_shift));
+
+    // Watch the voice's octave-0 records
+    u_checker.restart();
+    u_checker.expect_any();
+    scale_counts.delete();
+    scale_powers.delete();
+    fork
+      watch_scale(0, voice);
+    join_none
+
+    // Send a constant x axis and run until the taps hold it
+    for (int i = 0; i < FRAMES + 40; i++)
+      u_adc.queue.push_back({16'(amplitude), 32'h0});
+    u_adc.wait_frames(1);
+    reg_write_at(REG_CTRL, RUN, mid_frame($realtime + u_spi.edge_offset(56)));
+    u_adc.wait_frames(34);
+
+    // Find the count of the frame at the next handoff
+    sync = mid_frame($realtime + u_spi.edge_offset(24));
+    reg_read_at(REG_COUNT, word, sync);
+    first_count = word[23:0];
+    first_handoff = sync + 0.55 * FRAME_NS;
+    note($sformatf("frame %h at the handoff of %0.0f ns", first_count, first_handoff));
+
+    // Step SHIFT writes across the octave-0 x pass end
+    for (int k = 0; k < FRAMES; k++) begin
+      shift_before[k] = low_shift;
+      shift_after[k] = low_shift;
+      write_offset[k] = -1;
+    end
+    for (int w = 0; w < WRITES; w++) begin
+      if (w % OFFSETS == 0)
+        note($sformatf("sweep %0d: SHIFT[%0d] writes %0d to %0d core cycles after a handoff", w / OFFSETS, voice,
+                       first_offset, first_offset + OFFSETS - 1));
+
+      // Alternate the shifts, so that the second sweep writes each one at the other offsets
+      value = w % 2 == 0 ? high_shift : low_shift;
+      offset = first_offset + w % OFFSETS;
+      frame = 2 + 2 * w;
+      handoff = first_handoff + frame * FRAME_NS;
+      if ($realtime > handoff + offset * clk_period - u_spi.edge_offset(56))
+        fail($sformatf("SHIFT write %0d starts late", w));
+      reg_write_at(REG_SHIFT + 8'(voice), 32'(value), handoff + offset * clk_period);
+      if (u_adc.handoff_time < handoff - 1.0 || u_adc.handoff_time > handoff + 1.0)
+        fail($sformatf("SHIFT write %0d: last handoff at %0.0f ns, expected %0.0f ns", w, u_adc.handoff_time,
+                       handoff));
+
+      // Allow the old or the new shift in that frame's pass, the new one after it
+      shift_after[frame] = value;
+      write_offset[frame] = offset;
+      for (int k = frame + 1; k < FRAMES; k++) begin
+        shift_before[k] = value;
+        shift_after[k] = value;
+      end
+    end
+
+    // Close the last window and halt
+    wait_until(first_handoff + (FRAMES - 1) * FRAME_NS + 100.0);
+    u_adc.stop();
+    drain();
+    disable fork;
+    check_flags("shift_pass");
+
+    // Compare every window inside the sweeps with the passes of the writes below some offset on the new shift and
+    // the others on the old one. A write lands a fixed time after edge 56, so no other split is right. The pass at
+    // that offset is then tried torn, to name the write in the message.
+    checked = 0;
+    expected = 0;
+    for (int k = 15; k < FRAMES; k++)
+      if (int'(24'(first_count + 24'(k)) % 16) == 2 * voice)
+        expected++;
+    foreach (scale_counts[i]) begin
+      int last;
+      int threshold;
+      int torn;
+      longint trace;
+      bit matched;
+      string offsets;
+
+      last = int'(24'(scale_counts[i] - first_count));
+      if (last < 15 || last >= FRAMES)
+        continue;
+      checked++;
+      offsets = "";
+      for (int k = last - 15; k <= last; k++)
+        if (write_offset[k] >= 0)
+          offsets = {offsets, $sformatf(" %0d", write_offset[k])};
+      matched = 0;
+      for (int with_torn = 0; with_torn < 2 && !matched; with_torn++)
+        for (int limit = first_offset; limit <= first_offset + OFFSETS && !matched; limit++) begin
+          trace = 0;
+          for (int k = last - 15; k <= last; k++) begin
+            if (with_torn && write_offset[k] == limit)
+              trace += pass_power(accumulator, shift_before[k], shift_after[k]);
+            else if (write_offset[k] >= 0 && write_offset[k] < limit)
+              trace += pass_power(accumulator, shift_after[k], shift_after[k]);
+            else
+              trace += pass_power(accumulator, shift_before[k], shift_before[k]);
+          end
+          if (power_word(trace) == scale_powers[i]) begin
+            matched = 1;
+            torn = with_torn;
+            threshold = limit;
+          end
+        end
+
+      if (matched && !torn)
+        note($sformatf("record (0, %0d) at count %h: power %h, SHIFT writes at%s", voice, scale_counts[i],
+                       scale_powers[i], offsets));
+      else if (matched) begin
+        string candidates;
+        int from;
+        int to;
+
+        // Name every write that the power cannot tell from the torn one
+        candidates = "";
+        for (int k = last - 15; k <= last; k++)
+          if (write_offset[k] == threshold) begin
+            from = shift_before[k];
+            to = shift_after[k];
+          end
+        for (int k = last - 15; k <= last; k++)
+          if (write_offset[k] >= threshold && shift_before[k] == from && shift_after[k] == to)
+            candidates = {candidates, $sformatf(" %0d", write_offset[k])};
+        fail({$sformatf("record (0, %0d) at count %h: power %h needs a pass rounded for shift %0d and shifted by ",
+                        voice, scale_counts[i], scale_powers[i], from),
+              $sformatf("%0d, torn by one of the SHIFT writes from %0d to %0d at%s core cycles after the handoff", to,
+                        from, to, candidates)});
+      end else
+        fail({$sformatf("record (0, %0d) at count %h: power %h is not the sum of 16 passes that each used one ",
+                        voice, scale_counts[i], scale_powers[i]),
+              $sformatf("shift, %0d or %0d (SHIFT writes at%s core cycles after the handoff)", low_shift, high_shift,
+                        offsets)});
+    end
+    if (checked != expected)
+      fail($sformatf("%0d of %0d records of scale (0, %0d) received", checked, expected, voice));
+  endtask
+
   // Registers, memory window and SPI framing
   task automatic run_registers();
     logic [31:0] value;
@@ -1873,6 +2107,7 @@ module coastline_tb;
       "clip": run_case("clip", -1);
       "edges": run_case("edges", -1);
       "dense": run_dense();
+      "shift_pass": run_shift_pass();
       default: fail("unknown test");
     endcase
 
