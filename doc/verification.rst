@@ -155,9 +155,20 @@ time.
        window word and checks that ``COUNT`` stays still while frames are
        discarded. After ``RUN`` is set again, the first record must close
        at least 78 frames after the halt, so no window spans it. A
-       ``PRESET`` while halted must bring records back at once.
-     - halt and resume
-     - 0.2 s
+       ``PRESET`` while halted must bring records back at once. Then
+       ``PRESET`` is written while running with the lanes and the smoothing
+       idle (twice, once across the counter wrap) and between the clear of
+       ``RUN`` and ``HALTED``, and every window that ends in the 60 frames
+       after the write must send its record. ``RUN`` is set in each of 12
+       core cycles around the handoff of a marked set, and ``COUNT`` must
+       advance by the sets found in DL0, a set that follows must take the
+       next word, and each octave-0 Sxx sum in SM0 must hold each product
+       once. ``SHIFT[2]`` alternates between 6 and 8 with edge 56 swept over
+       84 to 112 core cycles after the handoff, both ways, and every record
+       (0, 2) must match passes that each use one shift.
+     - halt and resume, ``PRESET`` while running, ``RUN`` rise at a take,
+       ``SHIFT`` write at a pass end
+     - 4.8 s
    * - ``preset7``
      - Case ``preset7`` with preloaded delay lines. The first octave-7
        record must arrive within 50,000 core cycles of the ``PRESET`` write.

@@ -2098,7 +2098,12 @@ module coastline_tb;
       "stream": run_stream();
       "registers": run_registers();
       "resets": run_resets();
-      "halt": run_halt();
+      "halt": begin
+        run_halt();
+        run_preset_running();
+        run_rise_take();
+        run_shift_pass();
+      end
       "rise_take": run_rise_take();
       "preset_running": run_preset_running();
       "preset7": run_preset7();
