@@ -367,14 +367,16 @@ The sign-off mutant check draws 30 mutants from all modules and 20 more from
 control logic, and runs every run of the bench on each. The table gives the
 results of ``signoff run signoff/coastline.toml --only bench,mutants`` on the
 committed RTL with the default draw, before and after the ``FIFO_LEVEL``
-probes were added to ``stream``:
+probes were added to ``stream``, and of ``signoff run --only
+lock,design,bench,mutants,coverage`` at commit ``482fc61``, after the
+datapath control mends and the ``halt`` run's new tasks:
 
-======= =========== =========== ========= ==================================
-Draw    Before      After       Bar       Others after
-======= =========== =========== ========= ==================================
-all     28 of 30    29 of 30    85 %      1 survivor
-control 16 of 20    16 of 20    70 %      1 proved equivalent, 4 survivors
-======= =========== =========== ========= ==================================
+======= =========== =========== =========== ========= ==================================
+Draw    Before      After       ``482fc61`` Bar       Others at ``482fc61``
+======= =========== =========== =========== ========= ==================================
+all     28 of 30    29 of 30    29 of 30    85 %      1 survivor, 1 set aside
+control 16 of 20    16 of 20    17 of 20    70 %      3 proved equivalent, 3 survivors
+======= =========== =========== =========== ========= ==================================
 
 These five of the draw are caught by checks written for them:
 
@@ -408,8 +410,9 @@ reads each.
 Known survivors
 ^^^^^^^^^^^^^^^
 
-All twelve runs pass with each of the five survivors in the run above. None
-of them changes an output of the chip. Each reason rests on the RTL as it
+All twelve runs pass with each of these survivors. At ``482fc61`` the frame
+cycle counter's lost reset is proved equivalent, and the other four survive.
+None of them changes an output of the chip. Each reason rests on the RTL as it
 stands and holds for every input sequence:
 
 .. list-table::
@@ -440,13 +443,13 @@ stands and holds for every input sequence:
        ``slot_done``, and reaches 5 at the sixth voice alone, as
        without the mutant. With another ``VOICES`` a slot would end on
        the wrong voice.
-   * - ``frame_ctrl.sv:202``, frame cycle counter without reset
+   * - ``frame_ctrl.sv:209``, frame cycle counter without reset
      - ``frame_elapsed`` is read only while the scheduler, a
        delay-line port or the decimator is busy. These are cleared by the
        same datapath reset and become busy at the earliest in the
        cycle after a frame start, which loads the counter with 1, so
        no occupancy takes a value left from before a reset.
-   * - ``lane.sv:85``, lane 3 product valid stuck at 1
+   * - ``lane.sv:86``, lane 3 product valid stuck at 1
      - ``closing`` is unchanged, because ``product_last`` is high only
        with a valid product. The accumulators also rotate in idle
        cycles. The scheduler reads each pass as 64 consecutive taps in
