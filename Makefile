@@ -27,7 +27,7 @@ SDC = flow/sdc/clocks.sdc flow/sdc/func.sdc flow/sdc/interfaces.sdc
 SETUP = flow/stages/setup.tcl
 
 .PHONY: synth floorplan global-place place ci ci-flow check-floorplan picture clean-flow FORCE cts reset-sim \
-  global-route route eco reparent final
+  global-route route eco reparent setup-fix final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_pdn.odb
 global-place: $(BUILD)/3_1_global.odb
@@ -132,6 +132,7 @@ global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 reparent: $(BUILD)/5_4_clock.odb
+setup-fix: $(BUILD)/5_5_setup.odb
 final: $(BUILD)/6_final.odb
 
 $(eval $(call stamp,cts,$(BUILD)/place.sha,$(LATE) flow/stages/cts.tcl flow/stages/balance.tcl flow/stages/trunk.tcl,))
@@ -142,7 +143,9 @@ $(eval $(call stamp,route,$(BUILD)/shift.sha,$(SETUP) flow/stages/route.tcl,))
 $(eval $(call stamp,eco,$(BUILD)/route.sha $(BUILD)/scan_links.sdc,$(LATE) flow/stages/eco.sh flow/stages/eco.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl flow/sdc/mbist.sdc flow/sdc/shift.sdc flow/sdc/scan_links.sdc,))
 # Late clock subtrees that the ECO's clock pass cannot move are taken up one level of the tree.
 $(eval $(call stamp,reparent,$(BUILD)/eco.sha,$(LATE) flow/stages/clock_reparent.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl,))
-$(eval $(call stamp,final,$(BUILD)/reparent.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
+# Setup misses that the ECO's last round leaves on slow routed nets get stronger drivers.
+$(eval $(call stamp,setupfix,$(BUILD)/reparent.sha,$(LATE) flow/stages/setup_fix.tcl flow/stages/routed_fixes.tcl flow/stages/extract.tcl flow/stages/special.tcl,))
+$(eval $(call stamp,final,$(BUILD)/setupfix.sha,$(SETUP) flow/stages/final.tcl flow/stages/special.tcl,))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha $(BUILD)/3_place.odb
 	rm -f $@
@@ -168,7 +171,11 @@ $(BUILD)/5_4_clock.odb: $(BUILD)/reparent.sha $(BUILD)/5_3_eco.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/clock_reparent.tcl 2>&1 | tee $(BUILD)/5_4_clock.log
 
-$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_4_clock.odb
+$(BUILD)/5_5_setup.odb: $(BUILD)/setupfix.sha $(BUILD)/5_4_clock.odb
+	rm -f $@
+	$(OPENROAD) flow/stages/setup_fix.tcl 2>&1 | tee $(BUILD)/5_5_setup.log
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sha $(BUILD)/5_5_setup.odb
 	rm -f $@
 	$(OPENROAD) flow/stages/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 

@@ -426,7 +426,7 @@ Both hang on the leaf ``clkbuf_leaf_38``, whose whole subtree sat 0.34 to
 parasitics, and the clock check failed on them.
 
 A stage after the ECO (``flow/stages/clock_reparent.tcl``, ``make
-reparent``, database ``5_4_clock.odb``, which the final stage reads) takes
+reparent``, database ``5_4_clock.odb``) takes
 such a subtree up one level. It reads the ECO's own extraction of its last
 database and measures the arrivals as the ECO's pass does. A node whose
 registers reach more than 0.25 ns from the mean has its clock input moved

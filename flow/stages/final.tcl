@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] special.tcl]
-load_stage $build_dir/5_4_clock.odb
+load_stage $build_dir/5_5_setup.odb
 
 # Close the TopMetal1 notches at the north and south pad joins. The grid stage (pdn.tcl) draws a row of TopVia2
 # cuts across the whole width of each pad's TopMetal2 stub, but narrows the stub's TopMetal1 continuation to keep

@@ -1,0 +1,139 @@
+# coastline setup fix on the routed wires
+
+# The timing ECO's last round repairs on placement estimates and has no round after it to see the result routed.
+# In rel-5 its fourth round put fanout32922 (buf_1) and fanout33144 (buf_2) on the net from mbist_mode to the lane
+# clock gates, and routed they drove 0.28 and 0.31 pF with 1.75 and 0.97 ns of slew at the slow corner: -0.943 ns
+# of setup slack at the enables of five gates. This stage reads the clock stage's database, extracts it, and
+# gives each slow driver on a setup miss's worst path a buf_8 (repair_routed_setup_wires in
+# flow/stages/routed_fixes.tcl, which the ECO runs at the start of each round). Only the changed cells are
+# legalized and only their nets are routed again, and the result is timed on a new extraction. With no setup
+# miss the database is saved as it is.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] special.tcl]
+source [file join [file dirname [info script]] routed_fixes.tcl]
+load_two_corners $build_dir/5_4_clock.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $late_dont_use
+set_dont_touch [get_nets -of_objects [get_pins u_pad_out_clk/c2p]]
+set_dont_touch [get_nets -of_objects $data_registers]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# Leave out the divided clocks' hold checks, as the ECO's counts do: with two corners in one session their
+# latency mixes the corners, and sign-off times them one corner at a time.
+set forwarded [get_clocks -quiet {out_clk_div out_clk_data out_clk}]
+if {[llength $forwarded] > 0} {
+  set_false_path -hold -to $forwarded
+}
+
+# Extract a saved database in a session of its own (extract.tcl) and read it, scaled to each sign-off corner.
+proc read_extraction {odb tag} {
+  global build_dir
+  set spef $build_dir/5_5_setup_$tag.spef
+  set log $build_dir/5_5_setup_${tag}_extract.log
+  set script [file join $::env(PROJECT_DIR) flow stages extract.tcl]
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) $script \
+    > $log 2>@ stderr
+  if {![file exists $spef] || [catch {exec grep -q "^coastline: wrote" $log}]} {
+    error "the extraction of $odb wrote no SPEF (see [file tail $log])"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $build_dir/5_5_setup_${tag}_$corner.spef
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $build_dir/5_5_setup_${tag}_$corner.spef}]} {
+      error "the capacitance unit of $spef was not scaled for the $corner corner"
+    }
+    read_spef -corner $corner $build_dir/5_5_setup_${tag}_$corner.spef
+  }
+  ::est::set_parasitics_src placement
+}
+
+# Count the setup and hold misses at both corners.
+proc count_timing_misses {tag} {
+  set counts {}
+  foreach corner {slow fast} {
+    foreach min_max {max min} {
+      lappend counts [llength [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+    }
+  }
+  lassign $counts slow_setup slow_hold fast_setup fast_hold
+  puts "coastline: $tag: setup misses $slow_setup slow, $fast_setup fast; hold misses $slow_hold slow, $fast_hold fast"
+  return [expr {$slow_setup + $fast_setup}]
+}
+
+read_extraction $build_dir/5_4_clock.odb before
+write_corner_report $build_dir/5_5_setup_before.corners.rpt
+if {[count_timing_misses before] == 0} {
+  puts "coastline: no setup miss on the routed wires; the database is kept as it is"
+  save_stage $build_dir/5_5_setup.odb
+  exit
+}
+
+# Note every cell's place and master, then upsize or buffer the slow drivers.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_routed_setup_wires
+
+# Legalize the new and resized cells with every other cell held.
+remove_fillers
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Route the changed cells' nets again, then repair the antennas that the new routes break, as the ECO does.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "coastline: [llength $changed] cells new or resized; [dict size $nets] nets to route again"
+global_route -allow_congestion -congestion_report_file $build_dir/5_5_setup_global.rpt
+detailed_route -output_drc $build_dir/5_5_setup.drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build_dir/5_5_setup.drc.rpt -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $build_dir/5_5_setup_antenna.rpt
+check_supplies
+save_stage $build_dir/5_5_setup.odb
+
+# Time the routed result on its own extraction.
+read_extraction $build_dir/5_5_setup.odb after
+write_timing_reports $build_dir/5_5_setup
+write_corner_report $build_dir/5_5_setup.corners.rpt
+count_timing_misses after
