@@ -71,6 +71,7 @@ fp-9h     2026-12-25 ECO 5 and 6, GDS, sign-off   -2.26     -9.22     -0.40    1
 rel-1     2026-12-25 GDS, make signoff (1.0)      -1.229    -25.47    -0.66    0          0       --            --      --
 rel-2     2026-12-25 GDS, make signoff (head)     -0.342    -1.73     -0.28    0          0       --            --      --
 rel-3     2026-12-26 GDS, make signoff, PASS      -0.342    -1.73     -0.28    0          0       --            --      --
+rel-5     2026-12-26 GDS, make signoff, PASS      -0.266    -1.16     -1.03    0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -172,11 +173,17 @@ rel-4     ``make signoff`` at commit ``b744c98`` on hard links of ``rel-3``'s
           the tree (``flow/stages/clock_reparent.tcl``), final database and
           GDS; ``SIGNOFF PASS`` (28 passed, setup +0.003 ns, hold +0.044 ns)
           and every own check passes; release 1.1
+rel-5     ``make signoff`` of the datapath control mends (``e19dc5a``) from an
+          empty build folder, 11 threads, to the clock stage; then at
+          ``4ba5097`` (setup fix stage after the ECO's last round left -0.943
+          ns) with 15 threads; timing columns after repair at global route,
+          hold at the slow corner; ``SIGNOFF PASS`` (28 passed, setup
+          +0.019 ns, hold +0.047 ns) and every own check passes
 ========= ======================================================================
 
 ``routed.png`` shows the final database of ``rel-1`` (release 1.0) and
-``routed-rel-2.png``, ``routed-rel-3.png`` and ``routed-rel-4.png`` those
-of ``rel-2``, ``rel-3`` and ``rel-4`` (``flow/picture.tcl`` with
+``routed-rel-2.png`` to ``routed-rel-5.png`` those of ``rel-2`` to
+``rel-5`` (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
