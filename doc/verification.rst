@@ -551,9 +551,9 @@ and ``6_final.v``) all five runs passed, each with done after 32,549 core
 cycles and about 1 s of simulation after a build of 229 s and 279 s.
 On the final netlists of runs ``fp-9e`` (``make signoff``), ``fp-9g`` and
 ``fp-9h`` (``scripts/signoff.sh``), of release 1.0 (run ``rel-1``,
-``make signoff`` from a clean clone) and of runs ``rel-3`` and ``rel-4``
-(release 1.1, ``make signoff``), the five runs passed again; the log
-excerpts are in ``runs/fp.rst``.
+``make signoff`` from a clean clone) and of runs ``rel-3``, ``rel-4``
+(release 1.1) and ``rel-5`` (``make signoff`` of the mended RTL), the five
+runs passed again; the log excerpts are in ``runs/fp.rst``.
 ``--self-test`` judges the ``of`` run against the clean result and the clean
 run against ``cf1``, and simulates a copy of the netlist with bit 63 of
 SM1's ``A_BIST_DIN`` tied low. On both netlists each of the three fails as
