@@ -16,10 +16,12 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core ring on the two top metals and join it to the twelve core supply pads. Two 15 um rings and
-# their gap fill the 42.88 um between the core and the pads' inner edge, less the offset.
+# Build the core ring on the two top metals and join it to the twelve core supply pads. Two 14 um rings and
+# their 5 um gap fill the 42.88 um between the core and the pads' inner edge, less the offset. The rings run
+# side by side for the whole core edge, so their gap is the kit's recommended TopMetal2 space beside a line
+# wider than 5 um over a run of more than 50 um (TM2.bR, 5 um), which the north and south sides need.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 -core_offsets 5.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads -connect_to_pad_layers {TopMetal1}
 
 # Metal1 rails
@@ -348,6 +350,49 @@ foreach inst [$block getInsts] {
 if {$pad_stubs != 6} {
   error "$pad_stubs VDD pads joined to the ring, 6 expected"
 }
+
+# Check the supply shapes on TopMetal2 against TM2.bR (a recommended rule, which the sign-off DRC leaves out):
+# two disjoint supply boxes, one of them wider than 5 um, that face each other over more than 50 um
+# must be at least 5 um apart. This looks at boxes, not merged polygons; make check-drc-recommended runs the
+# kit's own rule on the final GDS.
+proc wide_space_misses {boxes} {
+  global um
+  set misses {}
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] net_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] net_b bx0 by0 bx1 by1
+      set wide [expr {min($ax1 - $ax0, $ay1 - $ay0) > 5 * $um || min($bx1 - $bx0, $by1 - $by0) > 5 * $um}]
+      if {!$wide} continue
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      if {$gap_y > 0 && $gap_y < 5 * $um && $run_x > 50 * $um} {
+        lappend misses [format "%s/%s %.2f um apart over %.2f um at (%.2f, %.2f)" $net_a $net_b \
+          [expr {double($gap_y) / $um}] [expr {double($run_x) / $um}] \
+          [expr {(max($ax0, $bx0) + $run_x / 2.0) / $um}] [expr {(min($ay1, $by1) + $gap_y / 2.0) / $um}]]
+      } elseif {$gap_x > 0 && $gap_x < 5 * $um && $run_y > 50 * $um} {
+        lappend misses [format "%s/%s %.2f um apart over %.2f um at (%.2f, %.2f)" $net_a $net_b \
+          [expr {double($gap_x) / $um}] [expr {double($run_y) / $um}] \
+          [expr {(min($ax1, $bx1) + $gap_x / 2.0) / $um}] [expr {(max($ay0, $by0) + $run_y / 2.0) / $um}]]
+      }
+    }
+  }
+  return $misses
+}
+set top2_boxes {}
+foreach name {VDD VSS} {
+  foreach box [net_boxes [$block findNet $name] $top2] {
+    lappend top2_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set misses [wide_space_misses $top2_boxes]
+if {[llength $misses]} {
+  error "TopMetal2 supply shapes closer than 5 um beside a wide line (TM2.bR): [join $misses {; }]"
+}
+puts "coastline: TM2.bR: [llength $top2_boxes] TopMetal2 supply boxes, none closer than 5 um beside a wide line"
 
 # check both rails and every supply pin
 foreach net {VDD VSS} {
