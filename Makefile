@@ -195,6 +195,12 @@ check-clock:
 own-checks-selftest:
 	taskset -c $(CPUS) scripts/own_checks_selftest.sh
 
+# the kit's recommended DRC rules on the final GDS, which the sign-off DRC leaves out
+.PHONY: check-drc-recommended
+check-drc-recommended:
+	PYTHON_EXE=$(PYTHON_EXE) PDK_ROOT=$(PDK_ROOT) taskset -c $(CPUS) scripts/check_drc_recommended.py \
+	  $(BUILD)/6_final.gds --run-dir $(BUILD)/drc_recommended --threads 4
+
 # scan shift simulation of the final netlist
 .PHONY: scan-shift
 scan-shift:

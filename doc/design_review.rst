@@ -200,7 +200,7 @@ argument (see :doc:`verification`).
      - The core ring (10 um) is narrower than the ring gap allows, while
        the supply EM of the pad entries is expected to bind first.
      - minor
-     - The rings are widened to 15 um each, and the own supply check
+     - The rings are widened to 14 um each, 5 um apart, and the own supply check
        reports the worst ring and pad-entry segments.
      - ``scripts/check_power.py`` on the routed database
    * - F8

@@ -230,7 +230,7 @@ lie over the logic and over the SRAMs, and join TopMetal1 where they cross it.
 ====================== ========== ========== ========= =====================
 Layer                  Direction  Width      Pitch     Purpose
 ====================== ========== ========== ========= =====================
-TopMetal1, TopMetal2   ring       15 um      3 um gap  core ring, 5 um off
+TopMetal1, TopMetal2   ring       14 um      5 um gap  core ring, 5 um off
                                                        the core, joined to
                                                        the twelve core pads
 TopMetal2              horizontal 6 um       75.6 um   top straps
@@ -248,7 +248,12 @@ top straps sit every 20 rows per rail, so every rail segment is at most
 37.8 um from a via stack. Over the logic, the Metal5 straps take 4.4 um of
 every 30.24 um of Metal5, which leaves 85% of its tracks to signals. They
 stop at the macro halos and at the keep-out. The two rings and their gap
-take 38 of the 42.88 um between the core and the pads' inner edge.
+take 38 of the 42.88 um between the core and the pads' inner edge. The gap
+is 5 um because the north and south sides are two TopMetal2 lines wider than
+5 um that run side by side for 1,915 um: the kit's recommended rule TM2.bR
+asks 5 um there, and a 3 um gap broke it once on each side. The power stage
+stops on any pair of TopMetal2 supply boxes that break it, and
+``make check-drc-recommended`` checks the final GDS (:doc:`gds`).
 
 An SRAM's supply pins are upright Metal4 bars in two bands, the periphery's
 (``VDD!``, 38.8 um from the pin edge) and the array's (``VDDARRAY!``, the

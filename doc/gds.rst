@@ -204,3 +204,26 @@ Pad.fR    The kit's pad cells break the         Move each bond pad 7 um outward 
           the cell (866 markers, one set at     lead on Metal2 to TopMetal2 (32
           every pad).                           markers to none on one pad).
 ========= ===================================== =====================================
+
+Recommended rules
+-----------------
+
+The sign-off DRC runs the kit's main rules. The kit's recommended rules sit
+in four tables: ``topmetal2`` (TM2.bR, 5 um of TopMetal2 space beside a line
+wider than 5 um over a run of more than 50 um), ``mim`` (MIM.gR) and
+``npnsubstratetie`` (npn13G2.bR), which are whole-chip totals, and ``pad``
+(Pad.fR, the 7 um metal exit). ``make check-drc-recommended``, and the own
+check ``drc_recommended`` of ``make signoff``, run the kit's ``run_drc.py``
+on the first three tables of the final GDS with the recommended rules on, and
+fail on any marker.
+
+The kit's TM2.bR compares TopMetal2 with its own wide part in one two-layer
+separation, and that reports a narrow line beside a wide one but not two
+wide lines side by side (the self-test case ``tm2_space_3um.gds``,
+``tests/cases/own_checks/README.rst``). ``scripts/tm2_wide_space.drc`` runs
+that case as ``TM2.bR_wide``. The two sides of the core ring on the north
+and south edges are such a pair, and the power stage also stops on any pair
+of TopMetal2 supply boxes closer than 5 um over such a run.
+
+The ``pad`` table is not in the check: the kit's pad cells break Pad.fR at
+every pad (the table above), which stays a known miss.

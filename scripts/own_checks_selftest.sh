@@ -93,6 +93,22 @@ else
   echo "  note  $PLACED_ODB is not built, so the placed trunk is not run"
 fi
 
+echo "coastline: check_drc_recommended.py on the GDS cases of tests/cases/own_checks/tm2_space.py"
+PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
+if "$PYTHON_EXE" tests/cases/own_checks/tm2_space.py "$LOG_DIR/gds" > "$LOG_DIR/tm2_space.log" 2>&1; then
+  drc() {
+    scripts/check_drc_recommended.py --threads 2 --run-dir "$LOG_DIR/drc_$1" "$LOG_DIR/gds/$1.gds"
+  }
+  run_case fail "FAIL  TM2.bR_wide: 1 markers at (50.00, 16.50)" drc_tm2_3um drc tm2_space_3um
+  run_case fail "FAIL  TM2.bR: 1 markers" drc_tm2_narrow drc tm2_space_narrow
+  run_case pass "recommended DRC passed" drc_tm2_5um drc tm2_space_5um
+  run_case fail "recommended DRC cannot run: .*missing" drc_missing drc no_such_case
+else
+  echo "  FAIL  tm2_space.py wrote no GDS cases:"
+  tail -5 "$LOG_DIR/tm2_space.log" | sed 's/^/        /'
+  misses=$((misses + 1))
+fi
+
 if [ $misses -ne 0 ]; then
   echo "coastline: own-check self-test FAILED, $misses case(s)"
   exit 1

@@ -40,6 +40,7 @@ check power scripts/check_power.py "$out" --layout "$build/6_final.odb" --report
 check scan_shift scripts/scan_shift.sh "$build/6_final.v"
 check mbist_sim scripts/mbist_sim.sh "$build/6_final.v"
 check reset_sim env RESET_SIM_FRONTEND=yosys scripts/reset_sim.sh
+check drc_recommended scripts/check_drc_recommended.py "$build/6_final.gds" --run-dir "$logs/drc_recommended" --threads 4
 
 echo
 echo "coastline: sign-off summary"
