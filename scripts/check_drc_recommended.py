@@ -82,11 +82,12 @@ def main():
             shutil.rmtree(run_dir)
         run_dir.mkdir(parents=True)
         command = [args.python, str(DRC_DIR / "run_drc.py"), f"--path={gds.resolve()}", f"--topcell={args.topcell}",
-                   f"--run_dir={run_dir.resolve()}", f"--mp={args.threads}", "--no_density"]
+                   f"--run_dir={run_dir.resolve()}", f"--mp={max(2, args.threads)}", "--no_density"]
         command += [f"--table={table}" for table in TABLES]
         print("coastline: " + " ".join(command), flush=True)
         status = subprocess.run(command, cwd=run_dir).returncode
-        # run_drc.py exits non-zero when it finds markers, so its status alone does not decide
+        # run_drc.py exits non-zero when it finds markers, so its status alone does not decide; with --mp of 2
+        # or more it runs the tables apart and merges their reports into one
 
         full = list(run_dir.glob(f"*_{args.topcell}_full.lyrdb"))
         if len(full) != 1:

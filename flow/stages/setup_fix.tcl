@@ -1,13 +1,16 @@
-# coastline setup fix on the routed wires
+# coastline setup and load fix on the routed wires
 
 # The timing ECO's last round repairs on placement estimates and has no round after it to see the result routed.
 # In rel-5 its fourth round put fanout32922 (buf_1) and fanout33144 (buf_2) on the net from mbist_mode to the lane
 # clock gates, and routed they drove 0.28 and 0.31 pF with 1.75 and 0.97 ns of slew at the slow corner: -0.943 ns
-# of setup slack at the enables of five gates. This stage reads the clock stage's database, extracts it, and
+# of setup slack at the enables of five gates. In rel-6 the same round left fanout33074 (buf_1) driving 0.300 pF
+# routed, its pin's limit, and sign-off read 303.1 fF. This stage reads the clock stage's database, extracts it,
 # gives each slow driver on a setup miss's worst path a buf_8 (repair_routed_setup_wires in
-# flow/stages/routed_fixes.tcl, which the ECO runs at the start of each round). Only the changed cells are
-# legalized and only their nets are routed again, and the result is timed on a new extraction. With no setup
-# miss the database is saved as it is.
+# flow/stages/routed_fixes.tcl, which the ECO runs at the start of each round), and repairs each slow-corner slew
+# or load miss of the extracted wires as the ECO does (repair_routed_electrical: a buf_1, buf_2 or buf_4 driver
+# becomes a buf_8, another driver gets a buf_8 beside it, an SRAM input a buf_4 at the pin). Only the changed
+# cells are legalized and only their nets are routed again, and the result is timed on a new extraction. With
+# no setup, slew or load miss the database is saved as it is.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] special.tcl]
@@ -64,20 +67,61 @@ proc count_timing_misses {tag} {
   return [expr {$slow_setup + $fast_setup}]
 }
 
+# Count the slew and load misses at the slow corner, as routed_electrical_misses finds them, and keep the report
+# under this stage's name (routed_electrical_misses writes the ECO's file name, which is moved back after it).
+proc count_electrical_misses {tag} {
+  global build_dir
+  set eco_report $build_dir/5_3_eco_routed_electrical.rpt
+  set kept [expr {[file exists $eco_report] ? "$eco_report.eco" : ""}]
+  if {$kept ne ""} {
+    file rename -force $eco_report $kept
+  }
+  set misses [routed_electrical_misses]
+  file rename -force $eco_report $build_dir/5_5_setup_${tag}.electrical.rpt
+  if {$kept ne ""} {
+    file rename -force $kept $eco_report
+  }
+  set pins 0
+  dict for {net entries} $misses {
+    incr pins [llength $entries]
+    foreach entry $entries {
+      lassign $entry pin kind
+      puts "coastline:   $tag: [get_full_name $pin] $kind miss"
+    }
+  }
+  puts "coastline: $tag: $pins slew or load misses on [dict size $misses] nets"
+  return $pins
+}
+
 read_extraction $build_dir/5_4_clock.odb before
 write_corner_report $build_dir/5_5_setup_before.corners.rpt
-if {[count_timing_misses before] == 0} {
-  puts "coastline: no setup miss on the routed wires; the database is kept as it is"
+set setup_misses [count_timing_misses before]
+set electrical_misses [count_electrical_misses before]
+if {$setup_misses == 0 && $electrical_misses == 0} {
+  puts "coastline: no setup, slew or load miss on the routed wires; the database is kept as it is"
   save_stage $build_dir/5_5_setup.odb
   exit
 }
 
-# Note every cell's place and master, then upsize or buffer the slow drivers.
+# Note every cell's place and master, then upsize or buffer the slow drivers and the overloaded ones.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-repair_routed_setup_wires
+if {$setup_misses > 0} {
+  repair_routed_setup_wires
+}
+if {$electrical_misses > 0} {
+  set eco_report $build_dir/5_3_eco_routed_electrical.rpt
+  if {[file exists $eco_report]} {
+    file rename -force $eco_report $eco_report.eco
+  }
+  repair_routed_electrical
+  file delete $eco_report
+  if {[file exists $eco_report.eco]} {
+    file rename -force $eco_report.eco $eco_report
+  }
+}
 
 # Legalize the new and resized cells with every other cell held.
 remove_fillers
@@ -137,3 +181,4 @@ read_extraction $build_dir/5_5_setup.odb after
 write_timing_reports $build_dir/5_5_setup
 write_corner_report $build_dir/5_5_setup.corners.rpt
 count_timing_misses after
+count_electrical_misses after
