@@ -195,7 +195,7 @@ check-clock:
 own-checks-selftest:
 	taskset -c $(CPUS) scripts/own_checks_selftest.sh
 
-# the kit's recommended DRC rules on the final GDS, which the sign-off DRC leaves out
+# the kit's recommended rule TM2.bR on the final GDS, with the case of two wide lines that the kit's deck leaves out
 .PHONY: check-drc-recommended
 check-drc-recommended:
 	PYTHON_EXE=$(PYTHON_EXE) PDK_ROOT=$(PDK_ROOT) taskset -c $(CPUS) scripts/check_drc_recommended.py \

@@ -208,22 +208,32 @@ Pad.fR    The kit's pad cells break the         Move each bond pad 7 um outward 
 Recommended rules
 -----------------
 
-The sign-off DRC runs the kit's main rules. The kit's recommended rules sit
-in four tables: ``topmetal2`` (TM2.bR, 5 um of TopMetal2 space beside a line
-wider than 5 um over a run of more than 50 um), ``mim`` (MIM.gR) and
-``npnsubstratetie`` (npn13G2.bR), which are whole-chip totals, and ``pad``
-(Pad.fR, the 7 um metal exit). ``make check-drc-recommended``, and the own
-check ``drc_recommended`` of ``make signoff``, run the kit's ``run_drc.py``
-on the first three tables of the final GDS with the recommended rules on, and
-fail on any marker.
+The sign-off DRC runs the kit's deck with its recommended rules on. Among
+them, TM2.bR asks 5 um of TopMetal2 space beside a line wider than 5 um over
+a run of more than 50 um. The kit's rule compares TopMetal2 with its own
+wide part in one two-layer separation, and that reports a narrow line beside
+a wide one but not two wide lines side by side (the self-test cases
+``tm2_space_narrow.gds`` and ``tm2_space_3um.gds``,
+``tests/cases/own_checks/README.rst``). The two sides of the core ring on
+the north and south edges are such a pair: 3 um apart up to run ``rel-5``,
+5 um since ``rel-6`` (:doc:`floorplan`).
 
-The kit's TM2.bR compares TopMetal2 with its own wide part in one two-layer
-separation, and that reports a narrow line beside a wide one but not two
-wide lines side by side (the self-test case ``tm2_space_3um.gds``,
-``tests/cases/own_checks/README.rst``). ``scripts/tm2_wide_space.drc`` runs
-that case as ``TM2.bR_wide``. The two sides of the core ring on the north
-and south edges are such a pair, and the power stage also stops on any pair
-of TopMetal2 supply boxes closer than 5 um over such a run.
+``make check-drc-recommended``, and the own check ``drc_recommended`` of
+``make signoff``, run the kit's ``run_drc.py`` on its ``topmetal2`` table
+with the recommended rules on, and ``scripts/tm2_wide_space.drc``, which
+checks the space between the wide parts themselves as ``TM2.bR_wide``. They
+fail on any marker. The power stage also stops on any two TopMetal2 supply
+boxes closer than 5 um beside a wide line over such a run.
 
-The ``pad`` table is not in the check: the kit's pad cells break Pad.fR at
-every pad (the table above), which stays a known miss.
+On the final GDS of run ``rel-6`` (``runs/fp.rst``, "rel-6") the check
+passed: the kit's ``topmetal2`` table found no marker, and ``TM2.bR_wide``
+none among 7,405 TopMetal2 polygons, 389 of them with a part wider than
+5 um (1 min 34 s on four threads).
+
+Sign-off does not count the kit's Pad.fR markers (the 7 um metal exit),
+which lie inside the pad cells where a bond pad meets its I/O cell (the
+table above). On ``rel-6`` its ``drc`` noted 866 of them, and the kit's
+``pad`` table alone found the same 866 on the GDS of ``rel-6``'s first
+final database, whose pads are those of the final one: 527 on Metal2, 60
+on each of Metal3, Metal4, Metal5 and TopMetal1, and 99 on TopMetal2.
+They stay a known miss of the layout.

@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""coastline check of the kit's recommended DRC rules on a GDS.
+"""coastline check of the kit's recommended rule TM2.bR on a GDS, with the case that the kit's deck leaves out.
 
-The sign-off DRC runs the kit's main rules. The kit also has recommended rules: TM2.bR on TopMetal2, MIM.gR
-and npn13G2.bR on whole-chip totals, in the tables topmetal2, mim and npnsubstratetie, and Pad.fR in the table
-pad. This runs the kit's own run_drc.py on the first three tables, with its recommended rules on. The pad
-table is left out: the kit's pad cells themselves break Pad.fR at every pad, a known miss of the layout that
-is listed on its own. The kit's TM2.bR reports a narrow TopMetal2 line beside a wide one but not two wide
-lines side by side, so scripts/tm2_wide_space.drc runs that case as TM2.bR_wide. The check fails on any
-marker, on a report that is missing or unreadable, and on a rule that a log does not show as executed.
+TM2.bR asks 5 um of TopMetal2 space where one line is wider than 5 um and the run is more than 50 um. The
+sign-off DRC runs the kit's deck with its recommended rules, TM2.bR among them, but the kit's rule compares
+TopMetal2 with its own wide part in one two-layer separation, and that reports a narrow line beside a wide one
+but not two wide lines side by side. This runs the kit's own run_drc.py on its topmetal2 table with the
+recommended rules on, and scripts/tm2_wide_space.drc for the case of two wide lines (TM2.bR_wide). It fails on
+any marker, on a report that is missing or unreadable, and on a rule that a log does not show as executed.
 """
 
 import argparse
@@ -25,8 +24,6 @@ DRC_DIR = PDK_ROOT / "ihp-sg13g2/libs.tech/klayout/tech/drc"
 # each table and the recommended rules that its log must show as run
 TABLES = {
     "topmetal2": ["TM2.bR"],
-    "mim": ["MIM.gR"],
-    "npnsubstratetie": ["npn13G2.bR"],
 }
 
 
@@ -82,17 +79,19 @@ def main():
             shutil.rmtree(run_dir)
         run_dir.mkdir(parents=True)
         command = [args.python, str(DRC_DIR / "run_drc.py"), f"--path={gds.resolve()}", f"--topcell={args.topcell}",
-                   f"--run_dir={run_dir.resolve()}", f"--mp={max(2, args.threads)}", "--no_density"]
+                   f"--run_dir={run_dir.resolve()}", f"--mp={args.threads}", "--no_density"]
         command += [f"--table={table}" for table in TABLES]
         print("coastline: " + " ".join(command), flush=True)
         status = subprocess.run(command, cwd=run_dir).returncode
-        # run_drc.py exits non-zero when it finds markers, so its status alone does not decide; with --mp of 2
-        # or more it runs the tables apart and merges their reports into one
+        # run_drc.py exits non-zero when it finds markers, so its status alone does not decide
 
-        full = list(run_dir.glob(f"*_{args.topcell}_full.lyrdb"))
-        if len(full) != 1:
-            raise CannotCheck(f"{len(full)} merged reports of run_drc.py in {run_dir} (run_drc.py exit {status})")
-        markers = read_report(full[0])
+        # one report: the merged one of several tables, or the table's own
+        reports = list(run_dir.glob(f"*_{args.topcell}_full.lyrdb"))
+        if not reports:
+            reports = [p for table in TABLES for p in run_dir.glob(f"*_{args.topcell}_{table}.lyrdb")]
+        if len(reports) != 1:
+            raise CannotCheck(f"{len(reports)} reports of run_drc.py in {run_dir} (run_drc.py exit {status})")
+        markers = read_report(reports[0])
         for table, rules in TABLES.items():
             logs = list(run_dir.glob(f"*_{args.topcell}_{table}.log"))
             if len(logs) != 1:
@@ -128,7 +127,7 @@ def main():
         if failed:
             print(f"coastline: recommended DRC FAILED, {failed} markers")
             return 1
-        print("coastline: recommended DRC passed, no markers in the tables " + ", ".join(TABLES) + " or in TM2.bR_wide")
+        print("coastline: recommended DRC passed, no markers in the kit's table " + ", ".join(TABLES) + " or in TM2.bR_wide")
         return 0
     except CannotCheck as error:
         print(f"coastline: recommended DRC cannot run: {error}")

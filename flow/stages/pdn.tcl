@@ -351,10 +351,10 @@ if {$pad_stubs != 6} {
   error "$pad_stubs VDD pads joined to the ring, 6 expected"
 }
 
-# Check the supply shapes on TopMetal2 against TM2.bR (a recommended rule, which the sign-off DRC leaves out):
-# two disjoint supply boxes, one of them wider than 5 um, that face each other over more than 50 um
-# must be at least 5 um apart. This looks at boxes, not merged polygons; make check-drc-recommended runs the
-# kit's own rule on the final GDS.
+# Check the supply shapes on TopMetal2 against the kit's recommended rule TM2.bR: two disjoint supply boxes, one
+# of them wider than 5 um, that face each other over more than 50 um must be at least 5 um apart. The kit's deck,
+# which sign-off runs, does not report two wide lines side by side, such as the two rings. This looks at boxes,
+# not merged polygons; make check-drc-recommended checks the final GDS.
 proc wide_space_misses {boxes} {
   global um
   set misses {}
