@@ -552,7 +552,7 @@ cycles and about 1 s of simulation after a build of 229 s and 279 s.
 On the final netlists of runs ``fp-9e`` (``make signoff``), ``fp-9g`` and
 ``fp-9h`` (``scripts/signoff.sh``), of release 1.0 (run ``rel-1``,
 ``make signoff`` from a clean clone) and of runs ``rel-3``, ``rel-4``
-(release 1.1) and ``rel-5`` (``make signoff`` of the mended RTL), the five
+(release 1.1), ``rel-5`` and ``rel-6`` (``make signoff`` of the mended RTL), the five
 runs passed again; the log excerpts are in ``runs/fp.rst``.
 ``--self-test`` judges the ``of`` run against the clean result and the clean
 run against ``cf1``, and simulates a copy of the netlist with bit 63 of

@@ -72,6 +72,7 @@ rel-1     2026-12-25 GDS, make signoff (1.0)      -1.229    -25.47    -0.66    0
 rel-2     2026-12-25 GDS, make signoff (head)     -0.342    -1.73     -0.28    0          0       --            --      --
 rel-3     2026-12-26 GDS, make signoff, PASS      -0.342    -1.73     -0.28    0          0       --            --      --
 rel-5     2026-12-26 GDS, make signoff, PASS      -0.266    -1.16     -1.03    0          0       --            --      --
+rel-6     2026-12-27 GDS, make signoff, PASS      -0.266    -1.16     -1.03    0          0       --            --      --
 ========= ========== ============================ ========= ========= ======== ========== ======= ============= ======= ========
 
 The runs differ as follows.
@@ -179,11 +180,17 @@ rel-5     ``make signoff`` of the datapath control mends (``e19dc5a``) from an
           ns) with 15 threads; timing columns after repair at global route,
           hold at the slow corner; ``SIGNOFF PASS`` (28 passed, setup
           +0.019 ns, hold +0.047 ns) and every own check passes
+rel-6     ``make signoff`` from an empty build folder at ``658dcbb`` (core
+          rings 14 um wide, 5 um apart, for TM2.bR), 15 threads, to the
+          clock stage; then at ``a711bd3`` (setup fix stage also repairs
+          load misses, after its first sign-off failed one pin at 303.1
+          fF); timing columns as ``rel-5``; ``SIGNOFF PASS`` (28 passed,
+          setup +0.019 ns, hold +0.056 ns) and every own check passes
 ========= ======================================================================
 
 ``routed.png`` shows the final database of ``rel-1`` (release 1.0) and
-``routed-rel-2.png`` to ``routed-rel-5.png`` those of ``rel-2`` to
-``rel-5`` (``flow/picture.tcl`` with
+``routed-rel-2.png`` to ``routed-rel-6.png`` those of ``rel-2`` to
+``rel-6`` (``flow/picture.tcl`` with
 ``PICTURE_ODB`` and ``PICTURE`` set by hand). ``placed.png`` shows
 an earlier placed database. You remake it with
 ``make picture``, which reads ``$(BUILD)/3_place.odb`` unless
