@@ -251,8 +251,8 @@ stop at the macro halos and at the keep-out. The two rings and their gap
 take 38 of the 42.88 um between the core and the pads' inner edge. The gap
 is 5 um because the north and south sides are two TopMetal2 lines wider than
 5 um that run side by side for 1,915 um: the kit's recommended rule TM2.bR
-asks 5 um there, and a 3 um gap broke it once on each side. The power stage
-stops on any pair of TopMetal2 supply boxes that break it, and
+asks 5 um there. The power stage stops on any pair of TopMetal2 supply
+boxes that break it, and
 ``make check-drc-recommended`` checks the final GDS (:doc:`gds`).
 
 An SRAM's supply pins are upright Metal4 bars in two bands, the periphery's

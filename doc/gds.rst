@@ -215,8 +215,7 @@ wide part in one two-layer separation, and that reports a narrow line beside
 a wide one but not two wide lines side by side (the self-test cases
 ``tm2_space_narrow.gds`` and ``tm2_space_3um.gds``,
 ``tests/cases/own_checks/README.rst``). The two sides of the core ring on
-the north and south edges are such a pair: 3 um apart up to run ``rel-5``,
-5 um since ``rel-6`` (:doc:`floorplan`).
+the north and south edges are such a pair, 5 um apart (:doc:`floorplan`).
 
 ``make check-drc-recommended``, and the own check ``drc_recommended`` of
 ``make signoff``, run the kit's ``run_drc.py`` on its ``topmetal2`` table

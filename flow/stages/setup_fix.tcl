@@ -1,16 +1,14 @@
 # coastline setup and load fix on the routed wires
 
-# The timing ECO's last round repairs on placement estimates and has no round after it to see the result routed.
-# In rel-5 its fourth round put fanout32922 (buf_1) and fanout33144 (buf_2) on the net from mbist_mode to the lane
-# clock gates, and routed they drove 0.28 and 0.31 pF with 1.75 and 0.97 ns of slew at the slow corner: -0.943 ns
-# of setup slack at the enables of five gates. In rel-6 the same round left fanout33074 (buf_1) driving 0.300 pF
-# routed, its pin's limit, and sign-off read 303.1 fF. This stage reads the clock stage's database, extracts it,
-# gives each slow driver on a setup miss's worst path a buf_8 (repair_routed_setup_wires in
-# flow/stages/routed_fixes.tcl, which the ECO runs at the start of each round), and repairs each slow-corner slew
-# or load miss of the extracted wires as the ECO does (repair_routed_electrical: a buf_1, buf_2 or buf_4 driver
-# becomes a buf_8, another driver gets a buf_8 beside it, an SRAM input a buf_4 at the pin). Only the changed
-# cells are legalized and only their nets are routed again, and the result is timed on a new extraction. With
-# no setup, slew or load miss the database is saved as it is.
+# The timing ECO's last round repairs on placement estimates and has no round after it to see the result routed:
+# a buf_1 or buf_2 that its electrical repair puts on a long wire can, once routed, slow a path past its setup
+# time or drive up to its pin's load limit. This stage reads the clock stage's database, extracts it, gives each
+# slow driver on a setup miss's worst path a buf_8 (repair_routed_setup_wires in flow/stages/routed_fixes.tcl,
+# which the ECO runs at the start of each round), and repairs each slow-corner slew or load miss of the extracted
+# wires as the ECO does (repair_routed_electrical: a buf_1, buf_2 or buf_4 driver becomes a buf_8, another driver
+# gets a buf_8 beside it, an SRAM input a buf_4 at the pin). Only the changed cells are legalized and only their
+# nets are routed again, and the result is timed on a new extraction. With no setup, slew or load miss the
+# database is saved as it is.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] special.tcl]
